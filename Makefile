@@ -8,7 +8,7 @@ BUILD = build/flow
 export FLOW_BUILD = $(BUILD)
 export DESIGN_TOP LANES RTL_FILES TECH_LEF CELL_LEFS SRAM_MASTER SRAM_LEF SRAM_LIB MAKE_TRACKS SET_RC
 export SLOW_LIBS FAST_LIBS THREADS CLOCK_PERIOD_PS FLOP_LIB MAP_VTS DONT_USE TIE_HIGH TIE_LOW BUFFER
-export SCAN_CHAINS LOCKUP_MASTER ASPECT_RATIO UTILIZATION SITE TAP_MASTER TAP_DISTANCE SRAM_HALO
+export SCAN_CHAINS LOCKUP_MASTER SCAN_OUT_GATE ASPECT_RATIO UTILIZATION SITE TAP_MASTER TAP_DISTANCE SRAM_HALO
 export PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_TOP_LAYER
 
 YOSYS = yosys
@@ -115,17 +115,50 @@ signoff-ci:
 signoff-early: $(BUILD)/global_place.odb
 	$(SIGNOFF) --early $(BUILD)/global_place.odb --out build/signoff/early
 
-# netlist simulations
-# The placed netlist runs in Icarus on the platform's cell models and our SRAM model.
+# own checks
+# The scan shift and four-state simulations run the final netlist in Icarus on the
+# platform's cell models and our SRAM model. Every check runs, and the target fails at
+# the end if any of them did.
 CHECKS = build/checks
-.PHONY: scan-shift four-state
+NETLIST ?= $(BUILD)/final.v
+.PHONY: scan-shift four-state vt-share clone-check own-checks own-checks-bad signoff signoff-record
 
-$(CHECKS)/place.v: $(BUILD)/place.odb
-	mkdir -p $(@D)
-	$(OPENROAD) <(echo 'read_db $<; write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $@')
+$(BUILD)/final.v: $(BUILD)/final.odb
 
-scan-shift: $(CHECKS)/place.v
+scan-shift: $(NETLIST)
+	@mkdir -p $(CHECKS)
 	python3 scripts/scan_shift.py --netlist $< 2>&1 | tee $(CHECKS)/scan_shift.log
 
-four-state: $(CHECKS)/place.v
+four-state: $(NETLIST)
+	@mkdir -p $(CHECKS)
 	python3 scripts/four_state.py --netlist $< 2>&1 | tee $(CHECKS)/four_state.log
+
+vt-share: export CHECK_DB = $(BUILD)/final.odb
+vt-share: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	$(OPENROAD) scripts/vt_share.tcl 2>&1 | tee $(CHECKS)/vt_share.log
+
+clone-check: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_clones.py $(BUILD)/clones.rpt 2>&1 | tee $(CHECKS)/clones.log
+
+OWN_CHECKS = scan-shift four-state vt-share clone-check
+own-checks: $(BUILD)/final.odb
+	@failed=; for check in $(OWN_CHECKS) "check-floorplan CHECK_STAGE=final"; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; done; \
+	if [[ -n $$failed ]]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks pass"
+
+own-checks-bad: export OPENROAD := $(OPENROAD)
+own-checks-bad: $(BUILD)/final.odb
+	tests/own_checks/bad_inputs.sh 2>&1 | tee $(CHECKS)/bad_inputs.log
+
+# sign-off
+# The whole flow, the timing views, the own checks and every check of the command. The
+# command runs even where an own check failed, so that one run shows every miss.
+signoff: final views
+	@$(MAKE) --no-print-directory own-checks; own=$$?; \
+	$(SIGNOFF) --out build/signoff/full $(SIGNOFF_ARGS); verdict=$$?; \
+	[[ $$own -eq 0 && $$verdict -eq 0 ]]
+
+signoff-record: SIGNOFF_ARGS = --record
+signoff-record: signoff

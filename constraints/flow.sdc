@@ -33,18 +33,16 @@ set_output_delay {*}$core -max 400 $m_axis
 set_output_delay {*}$core -min 0 $m_axis
 
 # clk: test ports
+# In func the test ports are held (scan_en, test_mode) or unread (scan_in, and scan_out,
+# which the flow gates with scan_en). The flow leaves them free and gives them a budget
+# inside one core cycle, so that the chains, the scan enable tree and the clock gates'
+# test enables are repaired without a timing exception. Shift has its own budgets in
+# constraints/shift.sdc.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 4000 $test_inputs
+set_input_delay {*}$core -max 200 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-
-# The test ports change at the 100 MHz shift rate, about eleven core cycles, and are left
-# free here so that the chains and the clock gates' test enables get repaired too.
-set_multicycle_path -setup 11 -from $test_inputs
-set_multicycle_path -hold 10 -from $test_inputs
-set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
 
 # ring_clk: ring links
 set ring [at_mean_arrival ring_clk]

@@ -56,6 +56,9 @@ foreach root $roots {
 set chains $::env(SCAN_CHAINS)
 set total [llength $order]
 set lockup_master [$db findMaster $::env(LOCKUP_MASTER)]
+set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$gate_master eq "NULL" || $scan_en_net eq "NULL"} { error "scan: no $::env(SCAN_OUT_GATE) or no scan_en net" }
 set report [open $::env(FLOW_BUILD)/scan_chains.rpt w]
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -93,9 +96,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous_root $root
         puts $report "  $name"
     }
+    # Each scan_out is gated with scan_en, so that in func it is a known 0 after reset
+    # instead of the last flop's unreset state.
     set tie_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $scan_en_net
+    set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $out_net
+    $scan_out connect $out_net
+    $gate setLocation {*}[[$block findInst [lindex $order $last 0]] getLocation]
+    $gate setPlacementStatus PLACED
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
         odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
         odb::dbNet_destroy $tie_net

@@ -37,6 +37,7 @@ BUFFER = BUFx2_ASAP7_75t_L A Y
 # scan
 SCAN_CHAINS = 8
 LOCKUP_MASTER = DLLx1_ASAP7_75t_L
+SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # floorplan
 ASPECT_RATIO = 4
@@ -53,3 +54,31 @@ PLACE_DENSITY = 0.55
 SIGNAL_LAYERS = M1-M7
 CLOCK_LAYERS = M4-M7
 SUPPLY_TOP_LAYER = M9
+
+# clock tree
+CTS_BUFFER = BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 40
+CTS_SETUP_MARGIN = 10
+CTS_HOLD_MARGIN = 10
+
+# broadcast register clones, span in um and slack in ps
+CLONE_REGISTERS = u_back.active_weight u_back.active_modulation u_dft.active_angle_scale
+CLONE_SPAN = 60
+CLONE_SLACK = 150
+CLONE_INVERTER = INVx2_ASAP7_75t_R
+
+# global and detailed routing, margins in ps
+ROUTE_THREADS = 8
+ROUTE_LAYER_ADJUSTMENT = 0.25
+ROUTE_SETUP_MARGIN = 5
+ROUTE_HOLD_MARGIN = 10
+HOLD_BUFFER = BUFx2_ASAP7_75t_R
+HOLD_BUFFER_DELAY = 10
+ROUTE_HOLD_LEFTOVER = 5
+FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# final layout and views
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

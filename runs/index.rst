@@ -89,6 +89,14 @@ typical-only model and are estimates.
      - not routed
      - not routed
      - 34,292 with the SRAMs (54%)
+   * - :doc:`route_first`
+     - detailed route, stopped in the stage's own DRC check
+     - -7.7 at global route
+     - -25.1 at global route
+     - 0.4 at global route
+     - 0
+     - 0 router violations, routing lost
+     - not recorded
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

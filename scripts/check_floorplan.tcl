@@ -225,6 +225,21 @@ foreach layer {M8 M9} {
 # scan chains
 # Follow each chain from scan_in through SI and QN to scan_out, passing lockup latches and
 # any buffers or inverters that repair put on the way.
+# an AND gate passes the chain only if its other input is scan_en, through buffers
+proc gated_by_scan_en {inst pin} {
+    set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+    set net [$other getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "scan_en"}] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
 proc next_stage {net port} {
     set queue [list $net]
     while {[llength $queue]} {
@@ -238,6 +253,7 @@ proc next_stage {net port} {
             if {[string match SDFH* $master] && $pin eq "SI"} { return $iterm }
             if {[string match DLL* $master] && $pin eq "D"} { return $iterm }
             if {[regexp {^(BUF|INV)} $master]} { lappend queue [[[$iterm getInst] findITerm Y] getNet] }
+            if {[regexp {^AND2} $master] && [gated_by_scan_en [$iterm getInst] $pin]} { lappend queue [[[$iterm getInst] findITerm Y] getNet] }
         }
     }
     return ""

@@ -19,12 +19,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# scan ports carry shift data only; in func they are held or unread, with the shift budget
+# scan ports carry shift data only; in func they are unread or held, with a budget inside
+# one core cycle so that the flow needs no exception on them
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -45,3 +46,7 @@ reason = "asynchronous reset pins, asserted asynchronously and released through 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# feed points for the chip's bumps, printed by scripts/feed_points.tcl from the grid
+sources.VDD = [["M9", 31.160, 32.062], ["M9", 31.160, 96.187], ["M9", 81.160, 32.062], ["M9", 81.160, 96.187], ["M9", 131.160, 32.062], ["M9", 131.160, 96.187], ["M9", 181.160, 32.062], ["M9", 181.160, 96.187], ["M9", 231.160, 32.062], ["M9", 231.160, 96.187], ["M9", 281.160, 32.062], ["M9", 281.160, 96.187], ["M9", 331.160, 32.062], ["M9", 331.160, 96.187], ["M9", 381.160, 32.062], ["M9", 381.160, 96.187], ["M9", 431.160, 32.062], ["M9", 431.160, 96.187], ["M9", 481.160, 32.062], ["M9", 481.160, 96.187]]
+sources.VSS = [["M9", 6.160, 32.062], ["M9", 6.160, 96.187], ["M9", 56.160, 32.062], ["M9", 56.160, 96.187], ["M9", 106.160, 32.062], ["M9", 106.160, 96.187], ["M9", 156.160, 32.062], ["M9", 156.160, 96.187], ["M9", 206.160, 32.062], ["M9", 206.160, 96.187], ["M9", 256.160, 32.062], ["M9", 256.160, 96.187], ["M9", 306.160, 32.062], ["M9", 306.160, 96.187], ["M9", 356.160, 32.062], ["M9", 356.160, 96.187], ["M9", 406.160, 32.062], ["M9", 406.160, 96.187], ["M9", 456.160, 32.062], ["M9", 456.160, 96.187], ["M9", 506.160, 32.062], ["M9", 506.160, 96.187]]

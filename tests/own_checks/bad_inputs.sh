@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Each own check is run once on a damaged copy of its input and must fail there.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+build=build/checks/bad
+netlist=build/flow/final.v
+odb=build/flow/final.odb
+clones=build/flow/clones.rpt
+mkdir -p $build
+missed=0
+
+expect_failure() {
+    local name=$1
+    shift
+    if "$@" > $build/$name.log 2>&1; then
+        echo "$name: passed on a bad input (MISSED, $build/$name.log)"
+        missed=1
+    else
+        echo "$name: failed on a bad input, as it must ($(grep -m1 -E 'FAIL|ERROR|Error' $build/$name.log))"
+    fi
+}
+
+for input in $netlist $odb $clones; do
+    [[ -f $input ]] || { echo "missing $input"; exit 1; }
+done
+
+# scan shift with one flop's scan input cut from the chain
+first_si=$(grep -o -m1 '\.SI([^()]*)' $netlist)
+grep -q scan_out_gate_0 $netlist || { echo "no scan_out_gate_0 in $netlist"; exit 1; }
+sed "0,/\.SI(/s/\.SI([^()]*)/.SI(1'b0)/" $netlist > $build/cut_chain.v
+cmp -s $netlist $build/cut_chain.v && { echo "could not cut $first_si"; exit 1; }
+expect_failure scan_shift python3 scripts/scan_shift.py --netlist $build/cut_chain.v --build $build/scan_shift
+
+# four-state with one scan_out gate held open
+perl -0pe 's/(scan_out_gate_0 \(.*?\.B\()[^()]*\)/${1}1\x27b1)/s' $netlist > $build/open_gate.v
+cmp -s $netlist $build/open_gate.v && { echo "could not open scan_out_gate_0"; exit 1; }
+expect_failure four_state python3 scripts/four_state.py --netlist $build/open_gate.v --build $build/four_state
+
+# floorplan check against a core sized for 30%
+expect_failure floorplan env CHECK_DB=$odb UTILIZATION=0.30 $OPENROAD scripts/check_floorplan.tcl
+
+# SLVT share against a limit of 1%
+expect_failure vt_share env CHECK_DB=$odb SLVT_LIMIT=1 $OPENROAD scripts/vt_share.tcl
+
+# clone report with one negative slack, and one cut short
+awk 'NR == 2 { $6 = "-3.0" } { print }' $clones > $build/negative_clones.rpt
+expect_failure clones_slack python3 scripts/check_clones.py $build/negative_clones.rpt
+head -n 3 $clones > $build/short_clones.rpt
+expect_failure clones_short python3 scripts/check_clones.py $build/short_clones.rpt
+
+exit $missed
