@@ -202,11 +202,15 @@ Runs
        HARQ-ACK symbol is dropped, and the next carries 38 HARQ-ACK REs at
        step 6, 70 CSI part 1 REs at step 2 and 132 CSI part 2 REs. A core
        reset in mid-slot, a new commit, and the rest of the slot. A 64-QAM
-       carrier with CSI only. A 12-point pi/2-BPSK symbol at 5 dB with every
-       RE HARQ-ACK, where the weight is far from saturation, and a QPSK
-       entry whose CSI part 2 size of 70,000 bits uses the top field of the
-       entry.
-     - R8. Requirement 1, the three UCI types.
+       carrier with CSI only. Then a QPSK entry in carrier 0, bank 0 whose
+       CSI part 2 of 70,000 bits sets the top field of that size alone, a
+       96-point pi/2-BPSK symbol at 6 dB with every RE HARQ-ACK, and symbol
+       13 of a 960-point 64-QAM entry whose CSI part 1 of 66,000 bits ends
+       in that symbol, after eleven data symbols. At 6 dB about half of the
+       weighted LLRs lie below saturation, and the weight (182) is large
+       enough to change with the error of the 48 derotated odd samples.
+     - R8. Requirement 1, the three UCI types. The top fields of the UCI
+       sizes, and the count rule above 65,535 bits at 64-QAM.
 
 Scenario values that follow ``L(N)``
 ------------------------------------
