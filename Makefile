@@ -13,9 +13,8 @@ export PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_TOP_LAYER
 
 YOSYS = yosys
 OPENROAD = openroad -no_splash -exit
-SETTINGS = $(foreach name,$(shell sed -n 's/^\([A-Z_]*\) *?*=.*/\1/p' flow/settings.mk),'$(name)=$($(name))')
 
-.PHONY: all synth floorplan pdn global_place place cts route final views ci-flow check-floorplan sram-trial clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place cts route eco final views ci-flow check-floorplan sram-trial clean-flow FORCE
 all: place
 
 synth: $(BUILD)/synth.odb
@@ -25,26 +24,34 @@ global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 views: $(BUILD)/$(DESIGN_TOP)_slow.lib $(BUILD)/$(DESIGN_TOP)_fast.lib
 
 # stage inputs
+FLOW_SDC = constraints/flow.sdc constraints/block.sdc
 # Each stage is redone when the hash of its inputs changes, not when their dates do.
 INPUTS_synth = $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scan_replace.tcl
-INPUTS_floorplan = $(BUILD)/synth.odb flow/floorplan.tcl flow/corners.tcl constraints/flow.sdc
+INPUTS_floorplan = $(BUILD)/synth.odb flow/floorplan.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_pdn = $(BUILD)/floorplan.odb flow/pdn.tcl
-INPUTS_global_place = $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/corners.tcl constraints/flow.sdc
-INPUTS_place = $(BUILD)/global_place.odb flow/place.tcl flow/corners.tcl constraints/flow.sdc
-INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/clone.tcl flow/corners.tcl constraints/flow.sdc
-INPUTS_route = $(BUILD)/cts.odb flow/route.tcl flow/sram_access.tcl flow/corners.tcl constraints/flow.sdc
-INPUTS_final = $(BUILD)/route.odb flow/final.tcl flow/clone.tcl flow/corners.tcl constraints/flow.sdc
+INPUTS_global_place = $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_place = $(BUILD)/global_place.odb flow/place.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/clone.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_route = $(BUILD)/cts.odb flow/route.tcl flow/sram_access.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl $(FLOW_SDC)
+
+# A stage's settings are the variables that its scripts read, so a setting of a later
+# stage leaves the earlier ones alone.
+EXTRA_SETTINGS_final = KLAYOUT_TECH CELL_GDS TECH_LEF CELL_LEFS SRAM_LEF SRAM_MASTER
+stage_settings = $(sort $(patsubst env(%),%,$(shell grep -ho 'env([A-Z_]*)' $(filter %.tcl,$(INPUTS_$(1))))) $(EXTRA_SETTINGS_$(1)))
 
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*) flow/settings.mk; printf '%s\n' $(SETTINGS); } > $@.new
+	@{ sha256sum $(INPUTS_$*); printf '%s\n' $(foreach name,$(call stage_settings,$*),'$(name)=$($(name))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(foreach stage,synth floorplan pdn global_place place cts route final,$(eval $(BUILD)/$(stage).inputs: $(filter $(BUILD)/%,$(INPUTS_$(stage)))))
+$(foreach stage,synth floorplan pdn global_place place cts route eco final,$(eval $(BUILD)/$(stage).inputs: $(filter $(BUILD)/%,$(INPUTS_$(stage)))))
 
 # stages
 $(BUILD)/synth.odb: $(BUILD)/synth.inputs
@@ -56,7 +63,7 @@ $(BUILD)/%.odb: $(BUILD)/%.inputs
 
 export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 export CLONE_REGISTERS CLONE_SPAN CLONE_SLACK CLONE_INVERTER
-export ROUTE_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER HOLD_BUFFER_DELAY ROUTE_HOLD_LEFTOVER FILL_CELLS RCX_RULES
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER HOLD_BUFFER_DELAY ROUTE_HOLD_LEFTOVER FILL_CELLS RCX_RULES
 
 # final layout
 # KLayout streams the GDS with the platform's layer map. The generated .lyt names its LEFs
@@ -70,7 +77,7 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 	    -rd out_file=$(BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final_gds.log
 
 # timing views, one corner a session
-$(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc constraints/flow.sdc
+$(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(FLOW_SDC)
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
 
 # checks

@@ -87,7 +87,8 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/flow.sdc"
+      "constraints/flow.sdc",
+      "constraints/block.sdc"
     ]
   },
   "goal": {

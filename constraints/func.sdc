@@ -3,4 +3,12 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-source constraints/flow.sdc
+source constraints/block.sdc
+
+# clk: test ports
+# scan_in reaches only the scan flops' unselected inputs and scan_out is held at 0 by its
+# gate, so these budgets are nominal.
+set_input_delay {*}$core -max 200 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 200 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

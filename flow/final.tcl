@@ -1,7 +1,7 @@
 source flow/corners.tcl
 source flow/clone.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 set block [ord::get_db_block]

@@ -76,6 +76,10 @@ ROUTE_HOLD_MARGIN = 10
 HOLD_BUFFER = BUFx2_ASAP7_75t_R
 HOLD_BUFFER_DELAY = 10
 ROUTE_HOLD_LEFTOVER = 5
+# timing repair on the routed block, margins in ps
+ECO_SETUP_MARGIN = 2
+ECO_HOLD_MARGIN = 5
+
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # final layout and views

@@ -71,7 +71,9 @@ proc open_sram_pins {master} {
 }
 
 # stubs in place of the terminals
-proc close_sram_pins {} {
+# On a routed block the stubs are already drawn, so an ECO reopens the terminals around
+# its detailed routing and closes them with draw set to 0.
+proc close_sram_pins {{draw 1}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set m4 [$tech findLayer M4]
@@ -84,6 +86,8 @@ proc close_sram_pins {} {
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         odb::dbBTerm_destroy $bterm
         $iterm connect $net
+        incr count
+        if {!$draw} continue
         lassign [sram_access_path $iterm] x edge side pin_centre cut end
         set wire [$net getWire]
         if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
@@ -95,7 +99,6 @@ proc close_sram_pins {} {
         $encoder addVia $via
         $encoder addPoint $x $end
         $encoder end
-        incr count
     }
     return $count
 }

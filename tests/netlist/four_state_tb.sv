@@ -27,6 +27,8 @@ module four_state_tb;
     realtime      ring_reset_end;
     int           cycles;
 
+    // scan_in is held unknown, since in func it must reach nothing but the scan flops'
+    // unselected inputs, on which the flow's multicycle paths from the test ports rest.
     ucix dut (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -48,7 +50,7 @@ module four_state_tb;
         .ring_out_valid (ring_out_valid),
         .scan_en        (1'b0),
         .test_mode      (1'b0),
-        .scan_in        (8'd0),
+        .scan_in        (8'bx),
         .scan_out       (scan_out)
     );
 

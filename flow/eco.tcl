@@ -1,0 +1,140 @@
+source flow/corners.tcl
+source flow/sram_access.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(ROUTE_THREADS)
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+set block [ord::get_db_block]
+set start [clock seconds]
+
+source $::env(SET_RC)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+set_dont_use $::env(DONT_USE)
+
+proc extracted_timing {name} {
+    set build $::env(FLOW_BUILD)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $build/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/$name.spef
+    }
+    set figures {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach kind {max min} {
+            dict set figures $corner $kind [expr {1e12 * [sta::worst_slack_scene $scene $kind]}]
+            dict set figures $corner ${kind}_total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $kind]}]
+        }
+    }
+    return $figures
+}
+
+proc report_figures {report title figures} {
+    foreach corner {slow fast} {
+        puts $report [format "%s, %s: setup wns %.1f ps, tns %.1f ps; hold wns %.1f ps, tns %.1f ps" $title $corner \
+            [dict get $figures $corner max] [dict get $figures $corner max_total] \
+            [dict get $figures $corner min] [dict get $figures $corner min_total]]
+    }
+}
+
+# extracted timing of the routed block
+define_process_corner -ext_model_index 0 X
+set before [extracted_timing eco_before]
+set report [open $build/eco.rpt w]
+report_figures $report "routed" $before
+set setup_short [expr {[dict get $before slow max] < 0 || [dict get $before fast max] < 0}]
+set hold_short [expr {[dict get $before slow min] < 0 || [dict get $before fast min] < 0}]
+if {!$setup_short && !$hold_short} {
+    puts $report "no endpoint short, database unchanged"
+    close $report
+    puts [exec cat $build/eco.rpt]
+    write_db $build/eco.odb
+    exit
+}
+report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build/eco_paths_before.rpt
+report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $build/eco_paths_before.rpt
+
+# held nets
+# The SRAM nets end in access stubs that only the route stage can draw, and the clock
+# nets belong to the tree, so neither is edited.
+set held {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend held [$net getName] }
+    }
+}
+set held [lsort -unique $held]
+set_dont_touch [get_nets $held]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [lsearch -sorted -exact $held [$net getName]] >= 0} {
+            set_dont_touch [get_cells [$inst getName]]
+            break
+        }
+    }
+}
+
+# state before the edits
+proc net_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+set states [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set states [$net getName] [net_state $net]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+if {$setup_short} { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) }
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# wires of every net whose pins changed or moved
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $states $name] && [dict get $states $name] eq [net_state $net]} continue
+    if {[lsearch -sorted -exact $held $name] >= 0} { error "eco: held net $name changed" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts $report "eco: $destroyed routed nets changed"
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+
+# routing of the changed nets
+# The router needs an access point on every SRAM pin, which it cannot find (see the route
+# stage), so the pins go back to their terminals while it runs. Their stubs stay drawn.
+set clock_mterm [[[ord::get_db] findMaster $::env(SRAM_MASTER)] findMTerm clk]
+$clock_mterm setSigType SIGNAL
+puts "eco: [open_sram_pins $::env(SRAM_MASTER)] sram pins given access terminals"
+$clock_mterm setSigType CLOCK
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+puts "eco: [close_sram_pins 0] sram pins reconnected"
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $build/eco.odb
+
+set after [extracted_timing eco_after]
+report_figures $report "after the eco" $after
+puts $report [format "eco stage: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+close $report
+puts [exec cat $build/eco.rpt]
