@@ -69,6 +69,8 @@ Checks
      - Every beat equals the next word of ``expected.hex`` in ``m_axis_tdata``,
        ``m_axis_tkeep``, ``m_axis_tuser``, ``m_axis_tid`` and
        ``m_axis_tlast``, unused lanes included.
+   * - idle output
+     - While ``m_axis_tvalid`` is low every other ``m_axis`` field is 0.
    * - beats per symbol
      - The beats of a symbol come in consecutive cycles and their count equals
        ``symbols.hex``. A beat beyond the expected ones fails, so a dropped
@@ -223,11 +225,49 @@ they are 9,875 (``L(3240) - 3,241``) in ``workload``, 13,103
 accepted one and one cycle earlier. The other gaps only need to exceed the
 latency of the symbol before.
 
+Netlist and layout checks
+=========================
+
+Sign-off runs the bench on the RTL and on both netlists, and judges coverage
+and mutants. The project's own scripts cover what sign-off does not trace.
+``make own-checks`` runs them all on the final database and netlist and fails
+if any of them fails. ``make own-checks-bad`` runs each once on a damaged
+copy of its input (``tests/own_checks/bad_inputs.sh``), where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - script
+     - passes when
+     - damaged input that must fail
+   * - ``scripts/scan_shift.py``
+     - All eight chains of the netlist are traced from ``scan_in`` to
+       ``scan_out`` and a random pattern shifted through each in Icarus
+       comes out after exactly the traced length, with the traced polarity.
+     - One flop's ``SI`` tied to 0.
+   * - ``scripts/four_state.py``
+     - With every flop unknown, the clock-gate latches closed, ``scan_en``
+       and ``test_mode`` at 0 and ``scan_in`` unknown, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tkeep``, ``ring_out_valid`` and
+       ``scan_out`` are known from the end of their domain's reset on.
+     - The ``scan_en`` input of one ``scan_out`` gate tied to 1.
+   * - ``scripts/check_floorplan.tcl``
+     - Outline, utilization (cells, taps and SRAMs over the core, from 52 to
+       60% for a core sized at 53%), SRAM placement and supply vias, pins,
+       layers and the scan chains' structure and lengths.
+     - The same database held to a core sized at 30%.
+   * - ``scripts/vt_share.tcl``
+     - At most 32% of the placed cells are SLVT.
+     - A limit of 1%.
+   * - ``scripts/check_clones.py``
+     - Every register of ``build/flow/clones.rpt`` lists its loads and has
+       setup and hold slack at SS and FF, none negative.
+     - One negative slack, and the report cut after three lines.
+
 Status
 ======
 
-The RTL of ``ucix`` was not complete when the bench was written. The runs
-have been made against a stand-in that replays the vectors with the timing
-of the specification, which checks the bench and the vectors against each
-other but not the design. No figure in this document is a result of the
-design.
+All ten runs pass on the RTL. Their figures and the mutant and coverage
+results are in ``runs/signoff.csv`` and the README, with the run that made
+each.
