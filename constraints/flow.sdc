@@ -12,7 +12,12 @@ set_input_delay {*}$core -max 4000 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_multicycle_path -setup 11 -from $test_inputs
-set_multicycle_path -hold 10 -from $test_inputs
+set_multicycle_path -setup 11 -from $test_inputs -to [get_clocks clk]
+set_multicycle_path -hold 10 -from $test_inputs -to [get_clocks clk]
+
+# The test inputs are timed against clk. Their paths into the ring node's registers would
+# be clk to ring_clk crossings, whose edges 1 ps apart give no sensible check, so they are
+# left to the shift mode, where both clocks are the one tester clock.
+set_false_path -from $test_inputs -to [get_clocks ring_clk]
 set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
 set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]

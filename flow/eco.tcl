@@ -57,28 +57,22 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -
 report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $build/eco_paths_before.rpt
 
 # held nets
-# The SRAM nets end in access stubs that only the route stage can draw, and the clock
-# nets belong to the tree, so neither is edited.
+# The SRAM nets end in access stubs that only the route stage draws, so they and their
+# drivers and loads are neither edited nor moved.
 set held {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend held [$net getName] }
-    }
-}
-set held [lsort -unique $held]
-set_dont_touch [get_nets $held]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [lsearch -sorted -exact $held [$net getName]] >= 0} {
-            set_dont_touch [get_cells [$inst getName]]
-            break
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        $net setDoNotTouch 1
+        lappend held [$net getName]
+        foreach load [$net getITerms] {
+            [$load getInst] setDoNotTouch 1
         }
     }
 }
+set held [lsort -unique $held]
 
 # state before the edits
 proc net_state {net} {
@@ -94,13 +88,30 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set states [$net getName] [net_state $net]
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # repair
 remove_fillers
 global_route -start_incremental
 if {$setup_short} { repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and resized cells move: the others are locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of every net whose pins changed or moved
