@@ -64,6 +64,10 @@ Every port delay counts from the mean clock arrival at the block's registers.
    * - scan ports
      - ``clk`` in ``shift``
      - 4 ns each way at the 10 ns tester clock
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` in ``func``
+     - 200 ps each way, nominal, because ``scan_in`` is unread and
+       ``scan_out`` is held at 0 while ``scan_en`` is low
 
 Ports are characterized with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
 ``clk`` and ``ring_clk`` are asynchronous to each other.
@@ -91,7 +95,29 @@ counted. The decoder must take one 128-bit beat a cycle for a whole symbol.
 Deliverables
 ============
 
-The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC)
-are built by the flow's final stage, which has not completed a run yet. The
-SRAMs are the platform's ``fakeram7_2048x39``, whose only timing view is
+``make final views`` writes the hand-off views into ``build/flow/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``final.gds``
+     - layout streamed by KLayout from ``final.def`` with the platform's
+       cell GDS; the SRAMs are left as empty cells, since the platform has
+       no GDS for ``fakeram7_2048x39``
+   * - ``ucix.lef``
+     - abstract with pins on their edges and the occupied layers blocked
+   * - ``ucix_slow.lib``, ``ucix_fast.lib``
+     - timing views at SS and FF, each written in an OpenROAD session of its
+       own from ``constraints/func.sdc`` without the port driving cells
+   * - ``final.v``
+     - netlist without fill and tap cells
+   * - ``final.spef``
+     - parasitics from the platform's extraction rules, which hold one
+       process corner
+   * - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - the sign-off constraints, with ``constraints/block.sdc``
+
+The SRAMs are the platform's ``fakeram7_2048x39``, whose only timing view is
 typical, so every figure through them is an estimate.

@@ -97,6 +97,14 @@ typical-only model and are estimates.
      - 0
      - 0 router violations, routing lost
      - not recorded
+   * - :doc:`synth_area`
+     - synthesis, three recipes
+     - -352.4 to -19.1 at zero wire length
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - 80,462 to 103,868 cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``
