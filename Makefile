@@ -161,10 +161,14 @@ own-checks-bad: $(BUILD)/final.odb
 
 # sign-off
 # The whole flow, the timing views, the own checks and every check of the command. The
-# command runs even where an own check failed, so that one run shows every miss.
+# own checks run beside the command, and each runs whatever the other finds, so that one
+# run shows every miss.
 signoff: final views
-	@$(MAKE) --no-print-directory own-checks; own=$$?; \
+	@mkdir -p $(CHECKS)
+	@$(MAKE) --no-print-directory own-checks > $(CHECKS)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) --out build/signoff/full $(SIGNOFF_ARGS); verdict=$$?; \
+	wait $$checks; own=$$?; \
+	grep -E '^(scan_shift|four_state|vt_share|check_clones|check_floorplan|own checks)' $(CHECKS)/own_checks.log; \
 	[[ $$own -eq 0 && $$verdict -eq 0 ]]
 
 signoff-record: SIGNOFF_ARGS = --record
