@@ -133,6 +133,13 @@ global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 # routing of the changed nets
 # The router needs an access point on every SRAM pin, which it cannot find (see the route
 # stage), so the pins go back to their terminals while it runs. Their stubs stay drawn.
+foreach name $held {
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 0
+    }
+}
 set clock_mterm [[[ord::get_db] findMaster $::env(SRAM_MASTER)] findMTerm clk]
 $clock_mterm setSigType SIGNAL
 puts "eco: [open_sram_pins $::env(SRAM_MASTER)] sram pins given access terminals"
