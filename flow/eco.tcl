@@ -46,15 +46,15 @@ set report [open $build/eco.rpt w]
 report_figures $report "routed" $before
 set setup_short [expr {[dict get $before slow max] < 0 || [dict get $before fast max] < 0}]
 set hold_short [expr {[dict get $before slow min] < 0 || [dict get $before fast min] < 0}]
-if {!$setup_short && !$hold_short} {
-    puts $report "no endpoint short, database unchanged"
+report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build/eco_paths_before.rpt
+report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $build/eco_paths_before.rpt
+if {!$::env(ECO_REPAIR) || (!$setup_short && !$hold_short)} {
+    puts $report [expr {$::env(ECO_REPAIR) ? "no endpoint short, database unchanged" : "repair off, database unchanged"}]
     close $report
     puts [exec cat $build/eco.rpt]
     write_db $build/eco.odb
     exit
 }
-report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build/eco_paths_before.rpt
-report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $build/eco_paths_before.rpt
 
 # held nets
 # The SRAM nets end in access stubs that only the route stage draws, so they and their
