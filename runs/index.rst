@@ -2,8 +2,8 @@
 Runs
 ====
 
-Placement and trial runs of the block, newest last. Slack is at the SS corner
-with 5% derates and 27 ps setup uncertainty; the SRAM figures rest on its
+Runs of the block, newest last. Setup slack is at the SS corner and hold at FF,
+with 5% derates and 27 ps setup uncertainty. The SRAM figures rest on its
 typical-only model and are estimates.
 
 .. list-table::
@@ -105,10 +105,18 @@ typical-only model and are estimates.
      - not run
      - not run
      - 80,462 to 103,868 cells
+   * - :doc:`first_pass`, run 5
+     - GDS and sign-off
+     - -13.9 extracted
+     - -32.7 extracted
+     - -17.5 at FF, extracted
+     - 0
+     - 0 router violations
+     - 109,643 cells, 13,946 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``
 stays at 2 and the lane area attempt of runs 2 and 3. The picture in
-``runs/layout.png`` is run 4's placed database, written by
-``scripts/layout_picture.py``.
+``runs/layout.png`` is run 5's routed database (M4 to M7 and the
+supply straps), written by ``scripts/layout_picture.py``.
 

@@ -33,13 +33,15 @@ view.add_missing_layers()
 
 # cell outlines, vt implants and pins; routing and the grid hidden unless asked
 show_wires = len(sys.argv) > 4 and sys.argv[4] == "wires"
-shown = ("OUTLINE", "LVTN", "RVTN", "SLVTN", "M4.PIN", "M5.PIN")
+# With wires shown the cells stay hidden, because fill covers the whole core, and only the
+# upper signal layers are drawn.
+shown = ("M4.PIN", "M5.PIN") if show_wires else ("OUTLINE", "LVTN", "RVTN", "SLVTN", "M4.PIN", "M5.PIN")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_name if hasattr(properties, "source_name") else ""
     name = str(layout.get_info(properties.layer_index())) if properties.layer_index() >= 0 else name
-    visible = name.startswith(shown) or (show_wires and name[:2] in ("M2", "M3", "M4", "M5", "M6", "M7"))
+    visible = name.startswith(shown) or (show_wires and name[:2] in ("M4", "M5", "M6", "M7"))
     if not visible:
         properties.visible = False
         view.set_layer_properties(layer, properties)
