@@ -7,6 +7,18 @@ read_constraints constraints/flow.sdc
 set block [ord::get_db_block]
 source $::env(SET_RC)
 
+# names
+# The clock tree stage names each clone's output net like the clone itself, and a Verilog
+# netlist cannot hold a net and an instance of one name, so such nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_q"
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # database, layout and netlist
 # The DEF goes out before extraction, which drops the router's patches.
 global_connect

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 build=build/checks/bad
-netlist=build/flow/final.v
+netlist=${NETLIST:-build/flow/final.v}
 odb=build/flow/final.odb
 clones=build/flow/clones.rpt
 mkdir -p $build
