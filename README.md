@@ -9,67 +9,80 @@ error power, and sends 8-bit max-log LLRs with HARQ-ACK, CSI and data tags. It
 is one flat ASAP7 block clocked at 1.125 GHz with six `fakeram7_2048x39`
 SRAMs, implemented with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![placed layout, run 4](runs/layout.png)
+![routed layout, run 5: M4 to M7 and the supply straps](runs/layout.png)
 
 ## Targets and results
 
-Figures come from commit `46442f8`: the bench figures from `signoff run
---only lock,design,bench,coverage,mutants` (the CI run of that commit), the
-placement figures from run 4 of `runs/place_lanes2.rst` (`make place`, SS
-corner, ideal clocks, scan flops and clock gates in, 5% derates, 27 ps setup
-uncertainty). The SRAM has only a typical timing view, so slack through it is
-an estimate.
+Figures come from run 5 (`runs/first_pass.rst`): `make final` and `make
+signoff-record` from an empty `build/` at commit `fecd92f`, whose RTL is that
+of commit `c11e50e`. The bench figures are sign-off's, and the sign-off
+figures are in `runs/signoff.csv`. Slack is on extracted parasitics with 5%
+derates and 27 ps of setup uncertainty. The SRAM has only a typical timing
+view, so slack through it is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | latency, 3,240 points, last subcarrier to last LLR | at most 16,000 cycles | 13,116 | bench `bound3240`, `workload` |
 | equalizer, port register to buffer write | at most 13 cycles | 12 | bench, every run |
 | symbol interval at the minimum spacing | at most 20,089 cycles | 13,116 | bench `workload` |
-| core clock at SS, 0.63 V, 100 C | 889 ps | WNS -10.6 ps, TNS -111 ps at placement | run 4 |
-| hold at FF | met | -6.6 ps after the clock tree, not routed | `runs/cts_sram_clock.rst` |
-| placed cells | about 54,000 | 105,403 | run 4 |
-| SLVT share | at most 32% | 22.8% | run 4 |
-| utilization | 53% | 53.8% | run 4, `scripts/check_floorplan.tcl` |
-| outline | 4:1 | 513.0 x 128.25 um | run 4 |
-| scan | eight chains | eight chains of 1,154 or 1,155 flops, one lockup latch | run 4 |
-| signal layers | M1 to M7, M8 and M9 power | M1 to M7, M8 and M9 power | run 4, `scripts/check_floorplan.tcl` |
-| coverage | 90% of lines and branches | passed | CI run |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, control passed | CI run |
-| static IR drop | within 3% a rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| core clock, setup at SS | 889 ps | WNS -13.9 ps, TNS -32.7 ps | run 5, `build/flow/final.rpt` |
+| hold at FF | met | WNS -17.5 ps, TNS -167.1 ps | run 5 |
+| synthesized cells | at most 81,000 (1.5 x 54,000) | 99,756 | sign-off `size` |
+| placed cells | about 54,000 | 109,643 | run 5 |
+| SLVT share | at most 32% | 22.9% | run 5, `scripts/vt_share.tcl` |
+| utilization | 53% | 54.5% | run 5, `scripts/check_floorplan.tcl` |
+| outline | 4:1 | 513.0 x 128.25 um | run 5 |
+| scan | eight chains | eight chains of 1,154 or 1,155 flops, one lockup latch, all flushed | run 5, `make scan-shift` |
+| routing | no overflow, no violation | 0 overflow, 0 router violations | run 5 |
+| coverage | 90% of lines and branches | passed | sign-off, CI |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | sign-off, CI |
+| static IR drop | within 3% a rail | not measured yet | sign-off `ir` |
+| DRC, LVS | clean | not measured yet | sign-off `drc`, `lvs` |
 
 ## Status
 
-The block is not signed off. The RTL is complete at full size and passes
-all ten bench runs against the bit-exact model. The flow reaches a placed
-database on the designed floorplan whose slow-corner WNS is -10.6 ps, within
-the 5% allowed at this stage. CI (`bash .ci/run`, about 21 minutes) runs the
-vectors check, sign-off's lock, design, bench, coverage and mutants checks, the
-flow through global placement with the floorplan and scan check, and the early
-sign-off of that database.
+The block is not signed off. The flow takes the full-size RTL from a clean
+checkout through synthesis, scan, clock trees, routing and fill to a GDS and
+timing views (run 5). The first `make signoff` on it passed lock, design,
+bench, coverage, mutants and placement and left size open. Its netlist checks
+(gatesim, equiv, rtl, structure, crossings, power and IR drop) stopped on the
+final netlist, where a register clone's output net had the clone's own name,
+which Yosys refuses. The final stage now renames such nets, and the scan shift
+and four-state simulations pass on the renamed netlist. The whole sign-off run
+in both modes (`func` and `shift`) at the SS, FF and typical corners, with the
+workload's power and the IR-drop feed points on M9, was started again on that
+database and had not finished at this commit, so timing, DRC, LVS, power and
+IR drop have no sign-off figure yet. The timing above is the flow's own
+extracted report.
+
+RTL freeze is declared at commit `c11e50e`, the RTL of this pass. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Open items, each in `signoff/pending` with its figure:
 
+- Setup misses by 13.9 ps at SS (three endpoints in the first transform
+  lane's butterfly inputs) and hold by 17.5 ps at FF (mostly `s_axis_tdata`
+  into the front end). The ECO stage repaired them on the routed database,
+  but its rerouting in a fresh session did not stay with the touched nets
+  (over a million markers and 42 GB), so it is off (`runs/first_pass.rst`).
 - The cell count is about twice the planned 54,000. Two lanes are needed for
-  the 16,000-cycle bound (`runs/lanes.rst`), and a smaller lane missed
-  placement timing by 134 ps.
+  the 16,000-cycle bound, a smaller lane missed placement timing by 134 ps
+  (`runs/lanes.rst`), and three synthesis recipes either missed timing or
+  saved too little (`runs/synth_area.rst`).
 - The locked limits give `cells = 108000`, twice the specification's planned
-  size. `signoff/ucix.toml` tightens the size ratio so the check holds the
-  specification's figure.
-- Mutants: 25 of 30 are caught where 26 are needed.
-- The multicycle paths on the test ports in `constraints/flow.sdc` have a
-  written reason but no proof or assertion yet.
-- The clock tree stage (`flow/cts.tcl`, with the register clones and their
-  report) has run on the database of run 4: setup WNS 5.7 ps at SS and hold
-  WNS -6.6 ps at FF on placement estimates (`runs/cts_sram_clock.rst`).
-  Routing, GDS, power, IR drop, DRC, LVS and a full sign-off run have not
-  completed; `flow/route.tcl` and `flow/final.tcl` are being brought up.
-- The scan shift simulation (`make scan-shift`) flushes all eight chains of
-  the placed netlist. The four-state netlist run (`make four-state`) finds the
-  stream and ring control outputs known after reset but `scan_out` unknown in
-  func, which is listed.
+  size. `signoff/ucix.toml` tightens the size ratio so that the check holds
+  the specification's figure.
 
-RTL freeze has not been declared.
+Known weaknesses, not in the pending list because no check fails on them:
+the two mutants that survive change no port (the `lookup_wait` reset value
+and the output pass's clock-gate test pin), and two register clones'
+parasitics are not matched when `final.spef` is read back (STA-1652), which
+touches the timing views.
+
+CI (`bash .ci/run`, 19 minutes at commit `ad82c51`) runs the vectors check,
+sign-off's lock, design, bench, coverage and mutants checks, the flow through
+global placement with the floorplan and scan check, and the early sign-off of
+that database.
 
 ## Layout of the repository
 
@@ -79,18 +92,19 @@ RTL freeze has not been declared.
 | `model/` | bit-exact Python reference model, table and vector generators, schedule check |
 | `tb/` | top-level testbench `ucix_tb`, SRAM and clock-gate simulation models, unit benches |
 | `tests/cases/` | scenarios (`*.json`) and the vectors generated from them |
-| `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for implementation |
+| `tests/netlist/`, `tests/own_checks/` | netlist benches of the own checks, and their bad-input runs |
+| `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `block.sdc` shared, `flow.sdc` for implementation |
 | `flow/` | one Tcl script a stage and the flow settings |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks, the IR feed points and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, verification plan, model |
-| `runs/` | run table and records |
+| `doc/` | specification, interface, integration notes, design review, verification, model |
+| `runs/` | run table, run records, `signoff.csv` and the layout picture |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is the sign-off of
 record, and Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
-Verilog, KLayout with its Python module, Python 3 with NumPy, and the ASAP7
+Verilog 13, KLayout with its Python module, Python 3 with NumPy, and the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Commands
@@ -99,8 +113,10 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
 | `make ci` | vectors up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on it, and the floorplan check |
-| `make place` | synthesis, floorplan, power grid, global placement with scan stitching, and placement |
-| `make scan-shift`, `make four-state` | scan shift and four-state simulations of the placed netlist in Icarus |
-| `openroad -exit scripts/vt_share.tcl` | SLVT share of the placed cells, at most 32% |
+| `make final` | synthesis, floorplan, grid, placement with scan stitching, clock trees, routing, the ECO stage, fill, GDS, LEF, netlist and SPEF; each stage is redone when its inputs' content changes |
+| `make views` | Liberty views of the block at SS and FF |
+| `make signoff` | `make final views`, the own checks and `signoff run signoff/ucix.toml`; `make signoff-record` also renews `runs/signoff.csv` |
+| `make own-checks` | scan shift and four-state netlist simulations, floorplan and utilization, SLVT share and clone report on the final database |
+| `make own-checks-bad` | each own check on a damaged input, where it must fail |
 | `tests/run_bench.sh [run ...]` | the testbench runs of `design.json` in Verilator |
 | `python3 model/gen_cases.py` | vectors for every scenario |
