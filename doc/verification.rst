@@ -265,6 +265,18 @@ copy of its input (``tests/own_checks/bad_inputs.sh``), where it must fail.
        setup and hold slack at SS and FF, none negative.
      - One negative slack, and the report cut after three lines.
 
+On the final database of run 5 (``make own-checks-bad`` at commit
+``8a5cf28``) every check failed on its damaged input:
+
+.. code-block:: text
+
+   scan_shift: failed on a bad input, as it must (chain 6 ... FAIL (no path from scan_in to scan_out in the netlist))
+   four_state: failed on a bad input, as it must (FOUR-STATE FAIL)
+   floorplan: failed on a bad input, as it must (FAIL: utilization 54.5% with cells, taps and SRAMs, sized for 30%)
+   vt_share: failed on a bad input, as it must (vt_share: 25130 of 109643 placed cells are SLVT (22.9%, limit 1%), FAIL)
+   clones_slack: failed on a bad input, as it must (check_clones: 48 registers, 2 clones, FAIL)
+   clones_short: failed on a bad input, as it must (check_clones: 1 registers, None clones, FAIL)
+
 Status
 ======
 
