@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch where scan chain 0 passes from the ring_clk flops to the clk flops, open while its launching clock is low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
