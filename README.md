@@ -43,17 +43,19 @@ view, so slack through it is an estimate.
 
 The block is not signed off. The flow takes the full-size RTL from a clean
 checkout through synthesis, scan, clock trees, routing and fill to a GDS and
-timing views (run 5). The first `make signoff` on it passed lock, design,
-bench, coverage, mutants and placement and left size open. Its netlist checks
-(gatesim, equiv, rtl, structure, crossings, power and IR drop) stopped on the
-final netlist, where a register clone's output net had the clone's own name,
-which Yosys refuses. The final stage now renames such nets, and the scan shift
-and four-state simulations pass on the renamed netlist. The whole sign-off run
-in both modes (`func` and `shift`) at the SS, FF and typical corners, with the
-workload's power and the IR-drop feed points on M9, was started again on that
-database and had not finished at this commit, so timing, DRC, LVS, power and
-IR drop have no sign-off figure yet. The timing above is the flow's own
-extracted report.
+timing views (run 5). The first `make signoff` on it stopped in its netlist
+checks, because a register clone's output net had the clone's own name, which
+Yosys refuses. The final stage now renames such nets, and the second run (in
+both modes, `func` and `shift`, at the SS, FF and typical corners, with the
+workload's power and the IR-drop feed points on M9) has so far passed lock,
+design, bench, coverage, mutants, equiv, gatesim, grid and macros, left size
+open, and failed structure (the lockup latch was not listed, since fixed in
+the configuration), lvs (seven M2 wires lost when KLayout streams the DEF)
+and rtl (eight twiddle registers in the register-matching proof). Its timing,
+routing, DRC, power and IR-drop checks had not finished at this commit, so
+they have no sign-off figure yet; the timing above is the flow's own
+extracted report. The own checks (scan shift, four-state, floorplan and
+utilization, SLVT share, clone report) all pass on the final database.
 
 RTL freeze is declared at commit `c11e50e`, the RTL of this pass. Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -69,6 +71,12 @@ Open items, each in `signoff/pending` with its figure:
   the 16,000-cycle bound, a smaller lane missed placement timing by 134 ps
   (`runs/lanes.rst`), and three synthesis recipes either missed timing or
   saved too little (`runs/synth_area.rst`).
+- LVS: seven M2 wires of the database are missing from the GDS, where
+  KLayout's DEF reader joins paths with short segments.
+- The RTL check finds eight twiddle registers (`fine_cos_deficit[0..3]` of
+  both lanes) whose next state differs in its register-matching proof, next
+  to 48 RTL and 10 netlist registers that it could not pair. The equivalence
+  of the final and synthesized netlists and the bench on both netlists pass.
 - The locked limits give `cells = 108000`, twice the specification's planned
   size. `signoff/ucix.toml` tightens the size ratio so that the check holds
   the specification's figure.
@@ -79,7 +87,7 @@ and the output pass's clock-gate test pin), and two register clones'
 parasitics are not matched when `final.spef` is read back (STA-1652), which
 touches the timing views.
 
-CI (`bash .ci/run`, 19 minutes at commit `ad82c51`) runs the vectors check,
+CI (`bash .ci/run`, 19 minutes at commit `5e1fb1b`) runs the vectors check,
 sign-off's lock, design, bench, coverage and mutants checks, the flow through
 global placement with the floorplan and scan check, and the early sign-off of
 that database.
