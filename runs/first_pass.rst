@@ -2,8 +2,9 @@
 First pass to GDS (run 5)
 ==========================
 
-Run by ``make final`` and ``make signoff-record`` from an empty ``build/``
-at commit ``fecd92f`` (RTL of ``c11e50e``). Placement and routing use 4 and
+Run by ``make final`` from an empty ``build/`` at commit ``fecd92f`` (RTL of
+``c11e50e``), with the final stage run again at ``8a5cf28`` to rename two
+nets, and ``make signoff-record`` there. Placement and routing use 4 and
 8 threads. Slack is at SS for setup and FF for hold unless the row says
 otherwise, with 5% derates and 27 ps of setup uncertainty.
 
@@ -92,6 +93,68 @@ block's extracted timing (``ECO_REPAIR = 0``), and the misses above stand in
 ``signoff/pending``. The cause is not known yet. On the one-SRAM trial
 database the same sequence rerouted cleanly, but its first pass also
 reported 581 markers after a single resize.
+
+Sign-off
+========
+
+``make signoff-record`` ran on the final database after the net renaming
+(commit ``8a5cf28``), in both modes at SS, TT and FF. Its check lines:
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants, equiv, gatesim, grid, macros,
+         placement, parasitics, corners, power, constrained, exceptions, sdc
+   OPEN  size         99756 cells (at most 81000), buffers and ties aside
+   OPEN  slack        33 of 42 items passed
+   FAIL  structure    1 latches not listed under [[allow]] what = "latch": scan_lockup_0_0
+   FAIL  lvs          7 wires, vias or pins of the database are missing from the GDS (on M2)
+   FAIL  rtl          8 of 9452 registers' next states differ from the RTL (fine_cos_deficit)
+   FAIL  drc          V1.M2.EN.2 41830, M3.S.6 2428, M2.S.6 313, V1.S.3 45, M4.W.5 26
+   FAIL  electrical   slew/func/SS: 95 pins over; worst u_buffers.dft_read_data0[33]/D 0.3946 ns
+   FAIL  crossings    3046 crossings with no [[crossing]] entry
+   FAIL  clocks       slew/func/TT: 86.195 ps (at most 60); 42 of 9262 pins over
+   N/A   antenna, rebuilt, frozen
+   IR_ROUTING_LINES
+
+The slack items that fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - worst (ps)
+     - endpoints
+     - worst path
+   * - setup/func/SS
+     - -674.6
+     - 4
+     - ``scan_in[0]`` to the first ring flop's ``SI``
+   * - hold/func/SS
+     - -11.0
+     - 4
+     - ``s_axis_tdata[5]`` to ``u_front.beat_i[5]``
+   * - hold/func/FF
+     - -9.4
+     - 24
+     - ``u_buffers.beside_data[175]`` to ``beside_data[106]/SI``
+   * - hold/shift/SS
+     - -205.4
+     - 228
+     - ``u_ring.status_request`` to the job table's request synchronizer
+   * - hold/shift/FF
+     - -136.7
+     - 360
+     - the same
+
+The setup miss is a constraint fault. ``constraints/func.sdc`` gives
+``scan_in`` a budget against ``clk``, so the path from ``scan_in[0]`` to the
+first flop of chain 0, a ``ring_clk`` flop, is timed as a crossing, where
+the flow had left it out. The shift hold misses are the functional crossing
+paths into the synchronizers, which shift times between the two trees of
+its one tester clock and which the flow, timing the clocks as asynchronous,
+never repaired. Each check that fails has a row in ``signoff/pending``. The
+structure failure has been mended in ``signoff/ucix.toml`` since, and not
+run again.
 
 Not checked
 ===========

@@ -13,20 +13,21 @@ SRAMs, implemented with our own Yosys and OpenROAD Tcl flow driven by make.
 
 ## Targets and results
 
-Figures come from run 5 (`runs/first_pass.rst`): `make final` and `make
-signoff-record` from an empty `build/` at commit `fecd92f`, whose RTL is that
-of commit `c11e50e`. The bench figures are sign-off's, and the sign-off
-figures are in `runs/signoff.csv`. Slack is on extracted parasitics with 5%
-derates and 27 ps of setup uncertainty. The SRAM has only a typical timing
-view, so slack through it is an estimate.
+Figures come from run 5 (`runs/first_pass.rst`). Its stages up to the ECO
+report ran from an empty `build/` at commit `fecd92f`, and the final stage
+with the net renaming and `make signoff-record` at commit `8a5cf28`; the RTL
+is that of commit `c11e50e`. The bench and sign-off figures are sign-off's,
+recorded in `runs/signoff.csv` where that run wrote it. Slack is on extracted
+parasitics with 5% derates and 27 ps of setup uncertainty. The SRAM has only
+a typical timing view, so slack and power through it are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | latency, 3,240 points, last subcarrier to last LLR | at most 16,000 cycles | 13,116 | bench `bound3240`, `workload` |
 | equalizer, port register to buffer write | at most 13 cycles | 12 | bench, every run |
 | symbol interval at the minimum spacing | at most 20,089 cycles | 13,116 | bench `workload` |
-| core clock, setup at SS | 889 ps | WNS -13.9 ps, TNS -32.7 ps | run 5, `build/flow/final.rpt` |
-| hold at FF | met | WNS -17.5 ps, TNS -167.1 ps | run 5 |
+| core clock, setup at SS | 889 ps | -13.9 ps in the flow's extracted report; sign-off -674.6 ps on one mis-constrained scan input path, 4 endpoints | run 5, `final.rpt`, sign-off `slack` |
+| hold | met | func -9.4 ps at FF and -11.0 ps at SS; shift -205 ps at SS on crossing paths | run 5, sign-off `slack` |
 | synthesized cells | at most 81,000 (1.5 x 54,000) | 99,756 | sign-off `size` |
 | placed cells | about 54,000 | 109,643 | run 5 |
 | SLVT share | at most 32% | 22.9% | run 5, `scripts/vt_share.tcl` |
@@ -36,47 +37,63 @@ view, so slack through it is an estimate.
 | routing | no overflow, no violation | 0 overflow, 0 router violations | run 5 |
 | coverage | 90% of lines and branches | passed | sign-off, CI |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | sign-off, CI |
-| static IR drop | within 3% a rail | not measured yet | sign-off `ir` |
-| DRC, LVS | clean | not measured yet | sign-off `drc`, `lvs` |
+| power, func workload | none stated | 73.2 mW at TT | run 5, sign-off `power` |
+| static IR drop | within 3% a rail | 26.5% VDD, 43.6% VSS at single cells; 1.7% average on VDD | run 5, sign-off `ir` |
+| DRC | clean | 44,642 markers in five rules (136 of 676 windows) | run 5, sign-off `drc` |
+| LVS | clean | 7 M2 wires missing from the GDS | run 5, sign-off `lvs` |
+| clock-pin slew at TT | at most 60 ps | 86.2 ps, 42 of 9,262 pins over | run 5, sign-off `clocks` |
 
 ## Status
 
-The block is not signed off. The flow takes the full-size RTL from a clean
-checkout through synthesis, scan, clock trees, routing and fill to a GDS and
-timing views (run 5). The first `make signoff` on it stopped in its netlist
-checks, because a register clone's output net had the clone's own name, which
-Yosys refuses. The final stage now renames such nets, and the second run (in
-both modes, `func` and `shift`, at the SS, FF and typical corners, with the
-workload's power and the IR-drop feed points on M9) has so far passed lock,
-design, bench, coverage, mutants, equiv, gatesim, grid and macros, left size
-open, and failed structure (the lockup latch was not listed, since fixed in
-the configuration), lvs (seven M2 wires lost when KLayout streams the DEF)
-and rtl (eight twiddle registers in the register-matching proof). Its timing,
-routing, DRC, power and IR-drop checks had not finished at this commit, so
-they have no sign-off figure yet; the timing above is the flow's own
-extracted report. The own checks (scan shift, four-state, floorplan and
-utilization, SLVT share, clone report) all pass on the final database.
+The block is not signed off. The first full pass is complete. The flow
+takes the full-size RTL from a clean checkout through synthesis, scan, clock
+trees, routing and fill to a GDS and timing views (run 5), and `make
+signoff-record` ran every sign-off check on it in both modes (`func` and
+`shift`) at the SS, TT and FF corners, with the workload's power and the
+IR-drop feed points on M9, and the own checks beside it. That run's verdict
+is SIGNOFF FAIL. Lock, design, bench, coverage, mutants, equiv, gatesim,
+grid, macros, placement, parasitics, corners, power, constrained, exceptions
+and sdc pass. Size and slack are open, and structure, LVS, RTL, DRC,
+electrical, crossings, clocks and IR drop fail, each with a row in
+`signoff/pending` (`runs/first_pass.rst` has the lines). The own checks
+(scan shift, four-state, floorplan and utilization, SLVT share, clone report)
+all pass on the final database, and each was seen to fail on a damaged input.
+The first sign-off attempt had stopped in its netlist checks, because a
+register clone's output net had the clone's own name; the final stage now
+renames such nets.
 
 RTL freeze is declared at commit `c11e50e`, the RTL of this pass. Later RTL
 changes need a reason from a report, a review or a failing test.
 
 Open items, each in `signoff/pending` with its figure:
 
-- Setup misses by 13.9 ps at SS (three endpoints in the first transform
-  lane's butterfly inputs) and hold by 17.5 ps at FF (mostly `s_axis_tdata`
-  into the front end). The ECO stage repaired them on the routed database,
-  but its rerouting in a fresh session did not stay with the touched nets
-  (over a million markers and 42 GB), so it is off (`runs/first_pass.rst`).
+- Slack. Setup misses by 674.6 ps on four endpoints, because
+  `constraints/func.sdc` times `scan_in[0]` into the first (ring_clk) flop of
+  chain 0 as a crossing. Hold misses by up to 11 ps in func, mostly
+  `s_axis_tdata` into the front end, and by up to 205 ps in shift on the
+  functional crossing paths into the synchronizers, which the flow never
+  timed as one clock. The ECO stage that repaired the func misses on the
+  routed database is off, because its rerouting in a fresh session did not
+  stay with the touched nets (over a million markers and 42 GB).
+- IR drop: 26.5% on VDD and 43.6% on VSS at single cells near the die's
+  corners beside the SRAMs, with 1.7% on average; a break in the grid there
+  is suspected.
+- DRC: 44,642 markers in five rules that the router's LEF rules do not hold,
+  most of them V1 enclosure by M2 on one side.
+- LVS: seven M2 wires are missing from the GDS, where KLayout's DEF reader
+  joins paths with short segments.
+- Slew over the 320 ps limit on 95 pins at SS (SRAM read data) and clock-pin
+  slew over 60 ps at TT on 42 pins.
+- Crossings: the clk/ring_clk crossings have no `[[crossing]]` entries yet.
+- RTL check: eight twiddle registers (`fine_cos_deficit[0..3]` of both
+  lanes) differ in the register-matching proof, next to 48 RTL and 10
+  netlist registers that it could not pair; equiv and gatesim pass.
+- Structure: the scan lockup latch was not listed; the configuration lists
+  it since, not run again.
 - The cell count is about twice the planned 54,000. Two lanes are needed for
   the 16,000-cycle bound, a smaller lane missed placement timing by 134 ps
   (`runs/lanes.rst`), and three synthesis recipes either missed timing or
   saved too little (`runs/synth_area.rst`).
-- LVS: seven M2 wires of the database are missing from the GDS, where
-  KLayout's DEF reader joins paths with short segments.
-- The RTL check finds eight twiddle registers (`fine_cos_deficit[0..3]` of
-  both lanes) whose next state differs in its register-matching proof, next
-  to 48 RTL and 10 netlist registers that it could not pair. The equivalence
-  of the final and synthesized netlists and the bench on both netlists pass.
 - The locked limits give `cells = 108000`, twice the specification's planned
   size. `signoff/ucix.toml` tightens the size ratio so that the check holds
   the specification's figure.
