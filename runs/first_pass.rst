@@ -114,7 +114,8 @@ Sign-off
    FAIL  crossings    3046 crossings with no [[crossing]] entry
    FAIL  clocks       slew/func/TT: 86.195 ps (at most 60); 42 of 9262 pins over
    N/A   antenna, rebuilt, frozen
-   IR_ROUTING_LINES
+   FAIL  ir           drop/VDD: 26.513 % (at most 3), 186 mV; drop/VSS: 43.59 %, 305 mV
+   (routing, goals, record: still running when this record was written)
 
 The slack items that fail:
 
