@@ -40,6 +40,9 @@ proc report_figures {report title figures} {
 }
 
 # extracted timing of the routed block
+# extract_parasitics drops the router's patches from the wires, so the unchanged database
+# is written first.
+write_db $build/eco.odb
 define_process_corner -ext_model_index 0 X
 set before [extracted_timing eco_before]
 set report [open $build/eco.rpt w]
@@ -52,7 +55,6 @@ if {!$::env(ECO_REPAIR) || (!$setup_short && !$hold_short)} {
     puts $report [expr {$::env(ECO_REPAIR) ? "no endpoint short, database unchanged" : "repair off, database unchanged"}]
     close $report
     puts [exec cat $build/eco.rpt]
-    write_db $build/eco.odb
     exit
 }
 
