@@ -115,7 +115,9 @@ Sign-off
    FAIL  clocks       slew/func/TT: 86.195 ps (at most 60); 42 of 9262 pins over
    N/A   antenna, rebuilt, frozen
    FAIL  ir           drop/VDD: 26.513 % (at most 3), 186 mV; drop/VSS: 43.59 %, 305 mV
-   (routing, goals, record: still running when this record was written)
+   FAIL  routing      Corner_Spacing M3 5781, M2 656, M4 575, and a few more; no wire has a patch
+   PASS  goals
+   SIGNOFF FAIL ucix (not signed off): 17 passed
 
 The slack items that fail:
 
@@ -155,12 +157,14 @@ paths into the synchronizers, which shift times between the two trees of
 its one tester clock and which the flow, timing the clocks as asynchronous,
 never repaired. Each check that fails has a row in ``signoff/pending``. The
 structure failure has been mended in ``signoff/ucix.toml`` since, and not
-run again.
+run again. The routing markers come with sign-off's note that no wire has a
+patch: the ECO stage extracted parasitics before it wrote ``eco.odb``, which
+drops the router's patches. ``flow/eco.tcl`` now writes the database first,
+not run again, and the DRC's V1 enclosure markers are likely the same cause.
 
 Not checked
 ===========
 
-The routed database was not opened in the GUI. Two register clones
-(``u_back.active_modulation[1]`` and ``[2]``) have an escaped name in the
-database that the SPEF reader does not match, so 23 of their pins get no
-parasitics when ``final.spef`` is read back (STA-1652).
+The routed database was not opened in the GUI. Before the net renaming, two
+register clones' nets were not matched when ``final.spef`` was read back
+(STA-1652); after it the views' sessions show no such warning.

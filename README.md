@@ -34,7 +34,7 @@ a typical timing view, so slack and power through it are estimates.
 | utilization | 53% | 54.5% | run 5, `scripts/check_floorplan.tcl` |
 | outline | 4:1 | 513.0 x 128.25 um | run 5 |
 | scan | eight chains | eight chains of 1,154 or 1,155 flops, one lockup latch, all flushed | run 5, `make scan-shift` |
-| routing | no overflow, no violation | 0 overflow, 0 router violations | run 5 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations in the flow; 7,024 markers in sign-off's check | run 5, sign-off `routing` |
 | coverage | 90% of lines and branches | passed | sign-off, CI |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | sign-off, CI |
 | power, func workload | none stated | 73.2 mW at TT | run 5, sign-off `power` |
@@ -53,7 +53,7 @@ signoff-record` ran every sign-off check on it in both modes (`func` and
 IR-drop feed points on M9, and the own checks beside it. That run's verdict
 is SIGNOFF FAIL. Lock, design, bench, coverage, mutants, equiv, gatesim,
 grid, macros, placement, parasitics, corners, power, constrained, exceptions
-and sdc pass. Size and slack are open, and structure, LVS, RTL, DRC,
+and sdc pass. Size and slack are open, and structure, LVS, RTL, DRC, routing,
 electrical, crossings, clocks and IR drop fail, each with a row in
 `signoff/pending` (`runs/first_pass.rst` has the lines). The own checks
 (scan shift, four-state, floorplan and utilization, SLVT share, clone report)
@@ -78,8 +78,11 @@ Open items, each in `signoff/pending` with its figure:
 - IR drop: 26.5% on VDD and 43.6% on VSS at single cells near the die's
   corners beside the SRAMs, with 1.7% on average; a break in the grid there
   is suspected.
-- DRC: 44,642 markers in five rules that the router's LEF rules do not hold,
-  most of them V1 enclosure by M2 on one side.
+- Routing and DRC: 7,024 markers in the fresh router check, mostly corner
+  spacing, and 44,642 DRC markers in five rules, most of them V1 enclosure
+  by M2. Sign-off notes that no wire has a patch: the ECO stage extracted
+  parasitics before writing its database, which drops the router's patches.
+  `flow/eco.tcl` now writes the database first; not run again.
 - LVS: seven M2 wires are missing from the GDS, where KLayout's DEF reader
   joins paths with short segments.
 - Slew over the 320 ps limit on 95 pins at SS (SRAM read data) and clock-pin
@@ -100,9 +103,7 @@ Open items, each in `signoff/pending` with its figure:
 
 Known weaknesses, not in the pending list because no check fails on them:
 the two mutants that survive change no port (the `lookup_wait` reset value
-and the output pass's clock-gate test pin), and two register clones'
-parasitics are not matched when `final.spef` is read back (STA-1652), which
-touches the timing views.
+and the output pass's clock-gate test pin).
 
 CI (`bash .ci/run`, 19 minutes at commit `5e1fb1b`) runs the vectors check,
 sign-off's lock, design, bench, coverage and mutants checks, the flow through
