@@ -52,8 +52,8 @@ signoff-record` ran every sign-off check on it in both modes (`func` and
 `shift`) at the SS, TT and FF corners, with the workload's power and the
 IR-drop feed points on M9, and the own checks beside it. That run's verdict
 is SIGNOFF FAIL. Lock, design, bench, coverage, mutants, equiv, gatesim,
-grid, macros, placement, parasitics, corners, power, constrained, exceptions
-and sdc pass. Size and slack are open, and structure, LVS, RTL, DRC, routing,
+grid, macros, placement, parasitics, corners, power, constrained, exceptions,
+sdc and goals pass. Size and slack are open, and structure, LVS, RTL, DRC, routing,
 electrical, crossings, clocks and IR drop fail, each with a row in
 `signoff/pending` (`runs/first_pass.rst` has the lines). The own checks
 (scan shift, four-state, floorplan and utilization, SLVT share, clone report)
