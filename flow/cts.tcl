@@ -58,6 +58,70 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $sram_buffers sram clock buffers"
 
+# long leaves
+# The port registers of a bank stand along its SRAM's pin edge, and their gated tree ended
+# in leaves up to 61 um long, whose slew at TT broke the limit. A leaf longer than
+# CTS_LEAF_SPAN is split across its longer side, the far half on a buffer of its own.
+proc leaf_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc place_at_centre {inst iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $inst setPlacementStatus PLACED
+}
+set span_limit [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend sinks $iterm }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[llength $sinks] < 2 || [lsearch -exact [lmap sink $sinks {[[$sink getInst] getMaster] getName}] [[$driver getMaster] getName]] >= 0} continue
+    lappend leaves $driver
+}
+set split 0
+while {[llength $leaves]} {
+    set leaves [lassign $leaves driver]
+    set net [[$driver findITerm Y] getNet]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    lassign [leaf_span $sinks] span_x span_y
+    if {max($span_x, $span_y) <= $span_limit || [llength $sinks] < 2} continue
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sinks [lsort -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    incr split
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_$split]
+    set leaf [odb::dbNet_create $block clknet_leaf_$split]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm [lrange $sinks $half end] {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    place_at_centre $driver [lrange $sinks 0 [expr {$half - 1}]]
+    place_at_centre $buffer [lrange $sinks $half end]
+    lappend leaves $driver $buffer
+}
+puts "cts: $split long leaves split"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
@@ -67,7 +131,7 @@ estimate_parasitics -placement
 # repair at both corners
 # Hold is repaired with a margin, because the SRAM inputs need about 50 ps of hold and the
 # extracted wires of the routed block differ from these estimates.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 global_connect

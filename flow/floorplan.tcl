@@ -22,25 +22,13 @@ foreach inst [$block getInsts] {
 if {[llength $srams] != 6} { error "expected six $::env(SRAM_MASTER), found [llength $srams]" }
 
 # outline
-# The die is four times as wide as tall. Cells, taps and SRAMs fill UTILIZATION of the core.
-# Taps stand every twice TAP_DISTANCE along a row, staggered between rows, with end caps at
-# both ends of a row and beside the SRAMs.
+# The outline is fixed at DIE_WIDTH x DIE_HEIGHT, and the utilization that results is reported.
 set margin 2.16
 set row_height 0.27
 set tap_master [[ord::get_db] findMaster $::env(TAP_MASTER)]
 set tap_area [expr {[ord::dbu_to_microns [$tap_master getWidth]] * $row_height}]
-set ratio $::env(ASPECT_RATIO)
-set core_area [expr {($cell_area + $sram_area) / $::env(UTILIZATION)}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set die_height [expr {(2 * ($ratio + 1) * $margin + sqrt(4 * ($ratio + 1) ** 2 * $margin ** 2 - 4 * $ratio * (4 * $margin ** 2 - $core_area))) / (2 * $ratio)}]
-    set core_height [expr {$die_height - 2 * $margin}]
-    set core_width [expr {$ratio * $die_height - 2 * $margin}]
-    set taps [expr {$core_height / $row_height * (ceil($core_width / (2.0 * $::env(TAP_DISTANCE))) + 4)}]
-    set core_area [expr {($cell_area + $sram_area + $taps * $tap_area) / $::env(UTILIZATION)}]
-}
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$ratio * $die_height}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::env(MAKE_TRACKS)

@@ -8,15 +8,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M8 and M9 carry the chip mesh, fed from bumps every 50 um along the length.
+# M8 and M9 carry the chip mesh, fed from bumps every 50 um along the length. No signal
+# runs above M7, so they take the widest straps the rules allow, M8 at twice the density.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.0 -pitch 19.2 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.8 -pitch 9.6 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 3.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,11 +30,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # sram grids
 # A turned SRAM's M4 supply stripes run along M5, so M6 straps join them by stacked vias instead.
+# The core grid is cut around each SRAM grid's halo. At the full row halo, the rail of the
+# row next to an SRAM's long edge lies on the cut and met no M5 strap (a drop of 26.5% in
+# run 5), so the grid halo is half the row halo.
 foreach sram [[ord::get_db_block] getInsts] {
     if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} continue
     set name [$sram getName]
     set pattern "^[regsub -all {\W} $name {\\&}]\$"
-    define_pdn_grid -name sram_$name -macro -instances [list $pattern] -voltage_domains CORE -halo $::env(SRAM_HALO) -grid_over_boundary
+    define_pdn_grid -name sram_$name -macro -instances [list $pattern] -voltage_domains CORE -halo [expr {$::env(SRAM_HALO) / 2}] -grid_over_boundary
     add_pdn_stripe -grid sram_$name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_connect -grid sram_$name -layers {M4 M6}
     add_pdn_connect -grid sram_$name -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -11,9 +11,45 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 
+# sram read data buffers
+# An SRAM output net ends in an access stub once routed and is held from then on, so each
+# read data pin drives only a buffer placed in its pin channel, and repair works behind it.
+set read_master [[ord::get_db] findMaster $::env(SRAM_READ_BUFFER)]
+set read_buffers 0
+set held {}
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} continue
+    set box [$sram getBBox]
+    set gap [ord::microns_to_dbu [expr {$::env(SRAM_HALO) + 0.27}]]
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        incr read_buffers
+        set buffer [odb::dbInst_create $block $read_master sram_read_$read_buffers]
+        set data [odb::dbNet_create $block sram_read_data_$read_buffers]
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            $load disconnect
+            $load connect $data
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $data
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $gap : [$box yMax] + $gap}]
+        $buffer setPlacementStatus PLACED
+        lappend held $buffer $net
+    }
+}
+global_connect
+foreach object $held {
+    $object setDoNotTouch 1
+}
+puts "place: $read_buffers sram read data buffers"
+
 # repair
+# A slew margin keeps the extracted wires of the routed block within the limit.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 global_connect
 

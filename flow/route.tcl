@@ -20,7 +20,7 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on global-route parasitics
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental

@@ -40,6 +40,9 @@ LOCKUP_MASTER = DLLx1_ASAP7_75t_L
 SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # floorplan
+# The outline is the specification's, derived at 53% utilization from the frozen netlist.
+DIE_WIDTH = 513.0
+DIE_HEIGHT = 128.25
 ASPECT_RATIO = 4
 UTILIZATION = 0.53
 SITE = asap7sc7p5t
@@ -49,6 +52,9 @@ SRAM_HALO = 2.16
 
 # placement
 PLACE_DENSITY = 0.55
+SRAM_READ_BUFFER = BUFx4_ASAP7_75t_R
+# percent of the slew limit kept free by every repair_design
+SLEW_MARGIN = 20
 
 # routing
 SIGNAL_LAYERS = M1-M7
@@ -59,8 +65,9 @@ SUPPLY_TOP_LAYER = M9
 CTS_BUFFER = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
+CTS_LEAF_SPAN = 30
 CTS_SETUP_MARGIN = 10
-CTS_HOLD_MARGIN = 10
+CTS_HOLD_MARGIN = 15
 
 # broadcast register clones, span in um and slack in ps
 CLONE_REGISTERS = u_back.active_weight u_back.active_modulation u_dft.active_angle_scale
@@ -69,10 +76,11 @@ CLONE_SLACK = 150
 CLONE_INVERTER = INVx2_ASAP7_75t_R
 
 # global and detailed routing, margins in ps
-ROUTE_THREADS = 8
+ROUTE_THREADS = 10
 ROUTE_LAYER_ADJUSTMENT = 0.25
 ROUTE_SETUP_MARGIN = 5
-ROUTE_HOLD_MARGIN = 10
+# Run 5 lost 18 ps of hold at FF between the global-route estimate and extraction.
+ROUTE_HOLD_MARGIN = 25
 HOLD_BUFFER = BUFx2_ASAP7_75t_R
 HOLD_BUFFER_DELAY = 10
 ROUTE_HOLD_LEFTOVER = 5

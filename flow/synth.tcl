@@ -15,7 +15,10 @@ setattr -unset init
 # coarse synthesis
 # The units keep their hierarchy through mapping, so every cell name starts with its unit
 # path (u_back.u_dmap., say).
-synth -top $top -run :fine
+# No flop is merged into a table's read port. memory_dff would take the twiddle angle
+# register into the fine cosine table, and memory_map would rebuild it behind the table
+# as unnamed flops that the register matching against the RTL cannot pair.
+synth -top $top -nordff -run :fine
 keep_hierarchy $top/t:* %M
 flatten
 synth -top $top -noabc -run fine:

@@ -31,6 +31,7 @@ module ucix_job_table (
     logic        xfer_pending;
     logic        status_pending;
     logic        xfer_apply;
+    logic        xfer_armed;
 
     logic [1:0]  active;
     logic [1:0]  requested;
@@ -74,10 +75,10 @@ module ucix_job_table (
 
     assign xfer_pending = xfer_request_sync != xfer_ack;
     assign status_pending = status_request_sync != status_ack;
-    assign xfer_apply = xfer_pending & !rst & !ring_reset;
+    assign xfer_apply = xfer_pending & xfer_armed & !rst & !ring_reset;
 
     // clock gate
-    assign clock_enable = lookup_valid | lookup_hit | xfer_pending | status_pending | ring_reset | rst;
+    assign clock_enable = lookup_valid | lookup_hit | xfer_pending | !xfer_armed | status_pending | ring_reset | rst;
 
     ucix_clock_gate u_gate (
         .clk         (clk),
@@ -155,6 +156,17 @@ module ucix_job_table (
                     default: ;
                 endcase
             end
+        end
+    end
+
+    // A ring reset of one or two ring cycles can end here before the ring node
+    // drops its request, so after a ring reset the request is taken only once
+    // the node has been seen to drop it.
+    always_ff @(posedge table_clk) begin
+        if (ring_reset) begin
+            xfer_armed <= 1'b0;
+        end else if (!xfer_request_sync) begin
+            xfer_armed <= 1'b1;
         end
     end
 
