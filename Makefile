@@ -107,14 +107,18 @@ clean-flow:
 # Generated tables and vectors must match their generators, the bench must pass with
 # coverage and mutants, and the placed design must meet the floorplan and scan targets.
 SIGNOFF = signoff run signoff/ucix.toml
-.PHONY: ci vectors-check signoff-ci signoff-early
-ci: vectors-check signoff-ci ci-flow signoff-early
+.PHONY: ci vectors-check signoff-ci signoff-early ring-bench
+ci: vectors-check ring-bench signoff-ci ci-flow signoff-early
 
 vectors-check:
 	python3 model/check_schedule.py
 	python3 model/gen_tables.py
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- rtl/ucix_tables.sv doc/size_table.rst tests/cases
+
+# The ring node and job table alone, with the crossing rules checked at three clock ratios.
+ring-bench:
+	sh tb/unit/ring/run.sh build/ring/unit
 
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -90,6 +90,10 @@ Checks
      - ``m_axis_tvalid`` is never unknown once the power-on reset has acted.
        It is low from the fourth edge after ``rst_n`` falls until the reset
        ends, and a symbol in flight sends no beat after it.
+   * - test ports
+     - ``scan_en``, ``test_mode`` and ``scan_in`` keep the value that they
+       have when the power-on reset ends, and ``scan_out`` is 0 at every
+       falling edge while ``scan_en`` is low.
    * - completion
      - At the end every expected beat and ring frame has been seen and every
        accepted symbol has finished. A watchdog derived from the stimulus
@@ -109,6 +113,80 @@ pipeline of the specification gives 12 cycles.
 The symbol interval is the largest number of cycles between the last beats of
 two successive symbols in the workload run, whose 3,240-point symbols follow
 one another at the minimum admitted spacing.
+
+At the end of every run the bench prints one line for each size that it
+measured, with the number of symbols, the equalizer latency, the latency from
+the last subcarrier to the last beat and ``L(N)`` from ``symbols.hex``.
+
+.. code-block:: text
+
+   size 972: 1 symbol, equalizer 12 cycles (limit 13), last subcarrier to last beat 3543 cycles, L(N) 3543
+
+The runs ``sizes`` and ``bound3240`` measure both latencies on the sizes of
+the table below, which together use radices 2, 3, 4 and 5 and every
+modulation. The figures were measured on the frozen RTL (commit ``c11e50e``).
+
+.. list-table:: Measured latencies in ``clk`` cycles
+   :header-rows: 1
+
+   * - ``N``
+     - radices
+     - modulation
+     - run
+     - equalizer (limit 13)
+     - last subcarrier to last beat
+     - ``L(N)``
+   * - 12
+     - 3, 4
+     - QPSK
+     - ``sizes``
+     - 12
+     - 99
+     - 99
+   * - 24
+     - 3, 4, 2
+     - 16-QAM
+     - ``sizes``
+     - 12
+     - 142
+     - 142
+   * - 60
+     - 3, 5, 4
+     - 64-QAM
+     - ``sizes``
+     - 12
+     - 218
+     - 218
+   * - 300
+     - 3, 5, 5, 4
+     - 256-QAM
+     - ``sizes``
+     - 12
+     - 865
+     - 865
+   * - 972
+     - 3, 3, 3, 3, 3, 4
+     - pi/2-BPSK
+     - ``sizes``
+     - 12
+     - 3,543
+     - 3,543
+   * - 1,536
+     - 3, 4, 4, 4, 4, 2
+     - 64-QAM
+     - ``sizes``
+     - 12
+     - 5,581
+     - 5,581
+   * - 3,240
+     - 3, 3, 3, 3, 5, 4, 2
+     - 256-QAM
+     - ``bound3240``
+     - 12
+     - 13,116
+     - 13,116, within the limit of 16,000
+
+The six 3,240-point symbols of ``workload`` give the same 13,116 cycles.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -225,6 +303,166 @@ they are 9,875 (``L(3240) - 3,241``) in ``workload``, 13,103
 accepted one and one cycle earlier. The other gaps only need to exceed the
 latency of the symbol before.
 
+Clock-domain crossings
+======================
+
+The job table and the ring node exchange two toggle handshakes between
+``clk`` and ``ring_clk``. A write crosses as a toggle of ``xfer_request``
+with ``xfer_address`` and ``xfer_data`` held, and returns as a toggle of
+``xfer_ack``. A status snapshot is asked for by a toggle of
+``status_request`` and comes back as a toggle of ``status_ack`` with
+``status_word`` held. Every toggle enters the other domain through a
+``ucix_sync2`` synchronizer.
+
+The top-level bench cannot check these rules, because sign-off also runs it on
+the netlists, where the names inside the design are gone, and its design
+check refuses a bench that reaches inside ``dut``. They are checked in the
+ring unit bench (``tb/unit/ring/``), which instantiates the ring node and
+the job table with the two reset synchronizers and joins them with its own
+wires. The module ``ucix_crossing_checks`` watches these wires and the
+synchronizer outputs on both sides, and every violation is an error of the
+run. ``tb/unit/ring/run.sh`` takes an output folder (default
+``build/ring/unit``), runs the bench with ring periods of 5,000, 4,993 and
+5,011 ps at different phases, and fails unless every run ends with
+``BENCH PASS``. Each run prints how many transfers and snapshots the rules
+saw (143 and 608 in the first run).
+
+.. list-table:: Crossing rules
+   :header-rows: 1
+   :widths: 6 74 20
+
+   * - rule
+     - checked condition
+     - sampled on
+   * - 1
+     - Out of the node's reset, ``xfer_request`` toggles only when it equals
+       the node's synchronized acknowledge, so no write is launched before the
+       previous one is acknowledged.
+     - ``ring_clk``
+   * - 2
+     - ``xfer_address`` and ``xfer_data`` change only at the edge that
+       toggles ``xfer_request``.
+     - ``ring_clk``
+   * - 3
+     - While the core sees a request pending (its synchronized request
+       differs from ``xfer_ack``) outside its own view of the ring reset,
+       ``xfer_address`` and ``xfer_data`` equal the word launched with the
+       last toggle.
+     - ``clk``
+   * - 4
+     - ``xfer_ack`` changes only to 0 in the core's view of the ring reset,
+       or out of core reset to the synchronized request that the core saw
+       pending.
+     - ``clk``
+   * - 5
+     - Every change of ``xfer_ack`` answers a toggle that the core has not
+       answered yet and that the node made for a write, never the drop of
+       the request in the node's reset.
+     - ``clk``
+   * - 6
+     - ``status_request`` toggles only when it equals the node's synchronized
+       acknowledge.
+     - ``ring_clk``
+   * - 7
+     - ``status_word`` changes only at the edge that toggles ``status_ack``.
+     - ``clk``
+   * - 8
+     - Out of core reset, ``status_ack`` toggles only while a request is
+       pending and only after the node has seen its previous toggle and
+       taken that snapshot (``status_ack_previous``).
+     - ``clk``
+
+Rules 2, 3 and 7 hold each word stable from the toggle that announces it
+until the receiving side has synchronized that toggle and taken the word.
+Rules 1, 4, 6 and 8 keep the handshakes in step. Rule 5 covers the resets,
+in which the node returns its request to 0 and the core clears its
+acknowledge.
+
+Each rule was seen to fail on a copy of the RTL with one deliberate fault,
+built outside the repository with the unit bench of this commit and run
+with the default clocks. Every copy ended with ``BENCH FAIL``.
+
+.. list-table:: Crossing rules on broken copies
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - fault in the copy
+     - rules failed
+     - first message of the new rule
+   * - ring node: ``xfer_busy`` tied to 0
+     - 1
+     - ``xfer_request toggled before the node saw the acknowledge of the last request``
+   * - ring node: ``xfer_data`` loaded from every ring byte
+     - 2, 3
+     - ``xfer_address or xfer_data changed without a toggle of xfer_request``,
+       ``core sees a request pending with word 4011, launched with 4001``
+   * - job table: ``xfer_ack`` follows a pending request in core reset
+     - 4
+     - ``xfer_ack changed without a request that the core saw and applied``
+   * - job table: ``xfer_ack`` not cleared in the ring reset
+     - 5
+     - ``the core applied a request that was no new transfer, word 4101``
+   * - ring node: ``status_request`` toggles every cycle
+     - 6, 8
+     - ``status_request toggled before the node saw the acknowledge of the last request``
+   * - job table: ``status_word`` loaded in every enabled cycle
+     - 7
+     - ``status_word changed without a toggle of status_ack``
+   * - job table: ``status_ack`` toggles in every enabled cycle
+     - 8
+     - ``status_ack toggled without a pending request``,
+       ``status_ack toggled before the node saw the last snapshot``
+
+For the first fault the unit bench has one more step, a commit sent while
+another waits through a core reset, which must be refused with 0x02.
+Without it no two writes are ever close enough for rule 1 to act.
+
+Rule 5 failed on the frozen RTL (commit ``c11e50e``), ten times in each of
+the three runs, in the steps with a ring reset of one and of two ring
+cycles. The core's view of the ring reset ended on the fourth ``clk`` edge
+after ``ring_rst_n`` rose, while the node dropped its request only on the
+third ``ring_clk`` edge after the pin fell. When the core's view ended
+first, the core, its acknowledge cleared, took the old request for a new one
+and applied the last write again, and once more when the node's request
+fell. A repeated commit is not harmless: in a trial outside the repository (a
+commit of bank 1 for carrier 1, a core reset, then a ring reset of one ring
+cycle) register 0x80 read 0x08 where 0x00 was expected. Ring resets of three
+ring cycles or more, as in every top-level run, did not show it.
+
+The job table now takes the request after a ring reset only once it has
+seen the node drop it (``xfer_armed`` in ``rtl/ucix_job_table.sv``, commit
+``900df45``). With that change all three runs of the unit bench end with
+``BENCH PASS`` and report 0 failures of the crossing rules.
+
+Test ports
+==========
+
+``constraints/flow.sdc`` gives ``scan_en``, ``test_mode`` and ``scan_in``
+eleven ``clk`` cycles for setup and ten for hold, because they change only
+in shift, at the tester's 10 ns, and in ``func`` are constant (``scan_en``,
+``test_mode``) or unread (``scan_in``). The bench checks the part of this
+that is the block's own operation. Every bench run is functional, and in
+each the test inputs keep the value that they have at the end of the
+power-on reset, and ``scan_out`` is 0 at every falling edge of ``clk`` while
+``scan_en`` is low. In the RTL ``scan_out`` is tied low, so the second rule
+has its weight in the sign-off runs on the final netlist, where each
+``scan_out`` leaves through an AND gate with ``scan_en``.
+
+The top-level bench has no shift driver. The shift simulation of the final
+netlist (``tests/netlist/scan_shift_tb.sv``) holds ``scan_en`` and
+``test_mode`` at 1 and changes ``scan_in`` once per 10 ns tester cycle, at
+the falling edge, which is longer than the 9.78 ns of eleven core cycles.
+That was read in its source and is not asserted. That the tester changes
+the test inputs at most once per 10 ns, and holds ``scan_en`` and
+``test_mode`` low in functional operation, is an assumption about the
+environment, which no simulation of the block can check. The shift mode
+itself is timed at 10 ns by sign-off.
+
+Two copies made outside the repository fail the new checks in ``sizes`` and
+``ring_reset``: a bench that sets ``scan_in`` to 0x5A after 3,000 cycles
+(``test inputs changed in a functional run``), and an RTL that drives
+``scan_out`` from ``m_axis_tvalid`` (``scan_out ff while scan_en is low``).
+
 Netlist and layout checks
 =========================
 
@@ -282,4 +520,5 @@ Status
 
 All ten runs pass on the RTL. Their figures and the mutant and coverage
 results are in ``runs/signoff.csv`` and the README, with the run that made
-each.
+each. The ring unit bench passes on the RTL of commit ``900df45`` and runs in
+CI (``make ring-bench``).
