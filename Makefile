@@ -177,3 +177,5 @@ signoff: final views
 
 signoff-record: SIGNOFF_ARGS = --record
 signoff-record: signoff
+
+include flow/handoff.mk
