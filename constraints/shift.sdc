@@ -37,6 +37,20 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
+# scan flops
+# The SDFH cells keep an unconditional setup and hold check on D beside the ones conditioned
+# on SE, so case analysis on scan_en leaves them in. They are disabled, because D is never
+# selected while the chains shift.
+set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDFH*" *]
+
+# clk and ring_clk handshakes
+# The handshake synchronizers are kept off the chains and nothing reads them while the chains
+# shift, so the paths into their first stage are bounded by one core period, as in func, and
+# not held. The chains themselves cross only through the lockup latch, which stays timed.
+set sync_inputs [get_pins {u_table.u_*_request_sync.first_stage*/D u_ring.u_*_ack_sync.first_stage*/D}]
+set_max_delay 889 -ignore_clock_latency -to $sync_inputs
+set_false_path -hold -to $sync_inputs
+
 # ring_clk: ring links
 set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_data[*] ring_in_valid}]

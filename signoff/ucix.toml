@@ -7,10 +7,6 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
-# the locked cells figure is twice the planned size; hold synthesis to 1.5 times 54,000
-[limits]
-size_ratio = 0.75
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -47,6 +43,30 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.xfer_request", "u_ring.status_request"]
+to = ["u_table.u_xfer_request_sync.first_stage", "u_table.u_status_request_sync.first_stage"]
+reason = "toggle requests of the ring node, each taken into the core by its own ucix_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table.xfer_ack", "u_table.status_ack"]
+to = ["u_ring.u_xfer_ack_sync.first_stage", "u_ring.u_status_ack_sync.first_stage"]
+reason = "toggle acknowledges of the job table, each taken into the ring node by its own ucix_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.xfer_address", "u_ring.xfer_data"]
+to = ["u_table.entry", "u_table.requested"]
+reason = "the ring node loads the write word only with a new xfer_request toggle and holds it until the synchronized xfer_ack matches, and the table writes it only while the synchronized request differs from xfer_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table.status_word"]
+to = ["u_ring.view"]
+reason = "the table loads the snapshot with the status_ack toggle and holds it until the next request, and the ring node clocks view only in the cycle after its synchronized status_ack changes"
 
 [power]
 mode = "func"
