@@ -434,6 +434,14 @@ seen the node drop it (``xfer_armed`` in ``rtl/ucix_job_table.sv``, commit
 ``900df45``). With that change all three runs of the unit bench end with
 ``BENCH PASS`` and report 0 failures of the crossing rules.
 
+One case was found by reading the RTL and is not tested. A core reset
+(``rst_n``) shorter than about three ring cycles can toggle ``status_ack`` to
+0 and back faster than the ring node samples it, so ``status_word`` could load
+again while ``u_ring.view`` loads it. The unit bench has core reset pulses
+shorter than a clock period, and rule 7 held in them, but no rule checks that
+the word stays stable until the node has loaded it. The interface documents
+state no minimum reset pulse width.
+
 Test ports
 ==========
 
