@@ -39,7 +39,7 @@ INPUTS_place = $(BUILD)/global_place.odb flow/place.tcl flow/corners.tcl $(FLOW_
 INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/clone.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_route = $(BUILD)/cts.odb flow/route.tcl flow/sram_access.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/corners.tcl $(FLOW_SDC)
-INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl scripts/def_to_gds.py $(FLOW_SDC)
 
 # A stage's settings are the variables that its scripts read, so a setting of a later
 # stage leaves the earlier ones alone.
@@ -66,15 +66,17 @@ export CLONE_REGISTERS CLONE_SPAN CLONE_SLACK CLONE_INVERTER
 export ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER HOLD_BUFFER_DELAY ROUTE_HOLD_LEFTOVER FILL_CELLS RCX_RULES
 
 # final layout
-# KLayout streams the GDS with the platform's layer map. The generated .lyt names its LEFs
-# relative to the DEF's folder, so it is written beside the DEF.
+# The GDS takes cells, pins, supply grid and vias from the DEF with the platform's layer
+# map, and the signal wires from the database, because KLayout's DEF reader drops part of
+# a path that ends in a short segment. The generated .lyt names its LEFs relative to the
+# DEF's folder, so it is written beside the DEF.
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD)/final.lyt \
 	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --reference-dir $(BUILD)
-	GDS_ALLOW_EMPTY='$(SRAM_MASTER)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/final.def \
-	    -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/final.lyt \
-	    -rd out_file=$(BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final_gds.log
+	$(OPENROAD) -python scripts/def_to_gds.py --odb $(BUILD)/final.odb --def $(BUILD)/final.def \
+	    --tech $(BUILD)/final.lyt --top $(DESIGN_TOP) --gds $(CELL_GDS) --allow-empty '$(SRAM_MASTER)' \
+	    --out $(BUILD)/final.gds 2>&1 | tee $(BUILD)/final_gds.log
 
 # timing views, one corner a session
 $(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(FLOW_SDC)
