@@ -85,9 +85,9 @@ HOLD_BUFFER = BUFx2_ASAP7_75t_R
 HOLD_BUFFER_DELAY = 10
 ROUTE_HOLD_LEFTOVER = 5
 # timing repair on the routed block, margins in ps
-# Detailed routing in a fresh session reroutes far more than the touched nets (1,044,587
-# markers at 30% of its first pass and 42 GB, against 59 hold buffers and one resize), so
-# the stage only reports the routed block's extracted timing until that is solved.
+# Repair is off. Extraction in the ECO session rewrites every wire and drops the router's
+# patches, and the detailed router then needs about 40 GB whatever the size of the change
+# (runs/eco_attempt.rst), so the stage only reports the routed block's extracted timing.
 ECO_REPAIR = 0
 ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN = 5
