@@ -419,4 +419,9 @@ Each domain leaves reset on the fourth rising edge of its clock after its
 reset pin rises (two synchronizer stages and two further stages). A beat or
 ring byte sampled on the fifth rising edge, the first cycle after the reset
 ends, is accepted. Nothing sampled earlier is. At power-on both resets must be
-asserted together. No length is needed beyond the four edges of each domain.
+asserted together. ``rst_n`` must be low across at least one rising edge of
+``clk``. A shorter pulse that falls and rises between two edges gives a core
+reset of only two cycles, which leaves flags of the demapper's output
+pipeline set, and the next symbol's first estimator sample is then missed
+(a bench trial, described in the verification document). ``ring_rst_n`` needs
+no length beyond the four edges of its domain.

@@ -107,7 +107,9 @@ header's noise variance is ``sigma2``, by default the mean gain divided by
 the SNR. ``length`` is ``exact``, ``short`` or ``long`` (one to eight
 subcarriers fewer or more), and ``tlast`` is ``normal``, ``early`` (one to four
 subcarriers before the last) or ``missing``. ``beat_gaps`` set to ``random``
-puts one to three idle cycles before about 30% of the subcarriers.
+puts one to three idle cycles before about 30% of the subcarriers, and
+``gap_after_header`` puts that many idle cycles between the header and the
+first subcarrier.
 ``reserved`` set to ``random`` fills the reserved header bits. ``points`` is
 the subcarrier count of a symbol whose entry gives no valid size. Every
 random choice is drawn from ``seed``, so the vectors are reproducible.

@@ -303,6 +303,113 @@ they are 9,875 (``L(3240) - 3,241``) in ``workload``, 13,103
 accepted one and one cycle earlier. The other gaps only need to exceed the
 latency of the symbol before.
 
+Mutants
+=======
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+a mutant is caught when one of the ten runs fails or hangs on it. Before the
+change to ``back_to_back`` described here, the bench caught 28 of 30 and 15 of
+20, and seven mutants survived that sign-off's proof could not decide. After
+it, sign-off reports 28 of 30 (three others proved equivalent) and 16 of 20,
+with six survivors. These are listed below as weaknesses of the bench, each
+with the reason why it changes no output that the bench can provoke. The
+reasons come from reading the RTL and are not proofs. The numbers are those of
+the default draw in the run after the change. A number can shift by one when
+a proof replaces a mutant drawn before it.
+
+Each mutant was also rebuilt by hand in a copy of the RTL outside the
+repository and run through all ten runs. The copy of mutant 95 fails
+``back_to_back`` and passes the other nine. The copies of the other six pass
+all ten, as does the unchanged RTL. The copy of mutant 92 changes both lanes,
+not lane 0 alone.
+
+Mutant 95 (``rtl/ucix_buffers.sv``, line 95) drops ``held_out`` from the
+clock-gate enable of ``buffer[0].bank[1]``. After an output pass that reads
+buffer 0, that gate then stops with ``held_out`` still set, and the SRAM's last
+read word stays in ``out_data_odd`` until the next request to that SRAM. Only
+an output pass from another buffer before that request shows it. In
+``back_to_back`` the last symbol (3,240 points) now waits 100 idle cycles
+between its header and its first subcarrier. Its header takes buffer 0, which
+the output pass of the 3,240-point symbol before it has just read, and the
+12-point symbol in between is transformed in buffers 2 and 1 and read from
+buffer 2 within those 100 cycles. The copy of mutant 95 fails from the first
+beat of that 12-point symbol, in its odd lanes (``beat 0 of symbol 2
+differs``), and sign-off lists mutant 95 as caught by ``back_to_back``. The
+scenario key for the wait is ``gap_after_header``, idle cycles before the
+first subcarrier of a symbol.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no output differs
+   * - 6
+     - ``rtl/ucix_input.sv`` line 86, ``lookup_wait`` reset to 1
+     - ``port_valid`` is still 0 in the first cycle after a core reset, so no
+       header can meet the extra ``lookup_wait``. It loads the open set from a
+       stale entry and sets ``entry_check`` in the next cycle, while ``open``
+       is 0, so no symbol ends. The next header clears ``open_points``, and
+       the lookup after it reloads every field before a subcarrier counts.
+   * - 10
+     - ``rtl/ucix_clock_gate.sv`` line 8, test enable of
+       ``u_back.u_output_gate`` inverted, so ``output_clk`` runs in every
+       cycle of ``func``
+     - Every register on ``output_clk`` either has its own enable or carries
+       data beside a valid flag, and the gate's enable stays high while any
+       flag is set and for one cycle after the last beat, which clears the
+       ``m_axis`` fields. A free-running clock therefore costs only power,
+       as long as ``rst`` lasts at least three cycles (see below).
+   * - 92
+     - ``rtl/ucix_bfly.sv`` line 113, ``second_ready`` of lane 0 without
+       ``sample_valid``, ``!sample_last`` and ``radix[1]``
+     - ``second_sum`` and ``second_difference`` are read only in radix-4 and
+       radix-5 butterflies. Each of these loads them from its own third or
+       fourth sample before its last one, because the samples of a butterfly
+       come in consecutive cycles. The extra loads fall in idle cycles and in
+       radix-2 and radix-3 passes, and are overwritten before they are read.
+   * - 99
+     - ``rtl/ucix_dmap.sv`` line 195, ``output_1`` takes ``return_valid``
+       without ``~squaring``
+     - The two differ only when an output read returns while an estimator
+       sample is squared. Estimator samples come in the last pass of the
+       transform, and the first output read returns 26 cycles after
+       ``dft_done``, after the last of them. A new transform starts only after
+       the last beat of the symbol before, because admission takes one symbol
+       at a time.
+   * - 104
+     - ``rtl/ucix_dft_ctrl.sv`` line 157, ``points`` loaded in every cycle
+     - ``points`` then follows ``start_size``, which admission loads only when
+       it accepts a symbol, and it accepts none between an accepted symbol's
+       last subcarrier and its last beat. ``start_size`` holds the size of the
+       symbol in the transform from before its first pass until after
+       ``dft_done``.
+   * - 110
+     - ``rtl/ucix_buffers.sv`` line 102, ``port_dft`` of
+       ``buffer[0].bank[0]`` reset to 1
+     - That SRAM's gate stops after reset with ``port_dft`` set, so its first
+       request sets ``held_dft`` for one cycle and puts a stale word on
+       ``dft_read_data0``. After a core reset the first header always takes
+       buffer 0, and a header that ends the open symbol gets its buffer back,
+       so the first request to that SRAM is the write of a subcarrier 0. No
+       transform runs then, and no lane takes the word.
+
+Mutant 10 does change the output after a core reset in which ``rst_n`` falls
+and rises between two rising edges of ``clk``. ``rst`` is then high for two
+cycles, and the output gate stops with ``output_2`` to ``output_6`` of
+``ucix_dmap`` still set from the output pass that the reset cut. When the next
+symbol's estimator samples arrive, the stale ``output_3`` keeps its first
+sample pair out of ``valid_4``, so for 16-QAM, 64-QAM and 256-QAM that pair
+is missing from the error sum. This was tried outside the repository with a
+copy of the bench that makes such a pulse, on a 300-point 256-QAM symbol cut
+after 68 of its 150 beats and then a 24-point 16-QAM symbol. The RTL as it
+stands failed on the weighted LLRs of the second symbol, and the copy with
+mutant 10 passed. With ``rst_n`` low across one rising edge, which gives
+three cycles of ``rst``, both passed. The bench always holds ``rst_n`` low
+across at least one edge, and the interface documents state no minimum pulse
+width, so this case is not tested.
+
 Clock-domain crossings
 ======================
 

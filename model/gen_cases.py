@@ -472,9 +472,9 @@ class Generator:
 
         random_gaps = item.get("beat_gaps", "none") == "random"
         for k in range(count):
-            gap = 0
+            gap = item.get("gap_after_header", 0) if k == 0 else 0
             if random_gaps and self.rng.random() < 0.3:
-                gap = int(self.rng.integers(1, 4))
+                gap += int(self.rng.integers(1, 4))
             gap, cycle = self.take_gap(gap)
             self.run_ring_until(self.cycle_ns(cycle))
             tlast = 1 if k == last_index else 0
