@@ -22,7 +22,11 @@ estimate_parasitics -global_routing
 # repair on global-route parasitics
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# On global-route parasitics every hold buffer reroutes the whole grid, so hold is
+# repaired on placement parasitics and the margin covers the difference.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+estimate_parasitics -global_routing
 global_route -start_incremental
 
 # hold leftovers

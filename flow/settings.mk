@@ -67,7 +67,7 @@ CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
 CTS_LEAF_SPAN = 30
 CTS_SETUP_MARGIN = 10
-CTS_HOLD_MARGIN = 25
+CTS_HOLD_MARGIN = 15
 
 # broadcast register clones, span in um and slack in ps
 CLONE_REGISTERS = u_back.active_weight u_back.active_modulation u_dft.active_angle_scale
@@ -79,10 +79,8 @@ CLONE_INVERTER = INVx2_ASAP7_75t_R
 ROUTE_THREADS = 12
 ROUTE_LAYER_ADJUSTMENT = 0.25
 ROUTE_SETUP_MARGIN = 5
-# Run 5 lost 18 ps of hold at FF between the global-route estimate and extraction. The
-# bulk of the margin goes in after the tree, because on global-route parasitics every
-# hold buffer reroutes the whole grid (7,084 endpoints took over 40 minutes in run 6).
-ROUTE_HOLD_MARGIN = 15
+# Run 5 lost 18 ps of hold at FF between the global-route estimate and extraction.
+ROUTE_HOLD_MARGIN = 20
 HOLD_BUFFER = BUFx2_ASAP7_75t_R
 HOLD_BUFFER_DELAY = 10
 ROUTE_HOLD_LEFTOVER = 5
