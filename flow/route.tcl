@@ -23,11 +23,11 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 # On global-route parasitics every hold buffer reroutes the whole grid, so hold is
-# repaired on placement parasitics and the margin covers the difference.
+# repaired on placement parasitics, with the router already in incremental mode so that
+# it learns of every new net.
+global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-estimate_parasitics -global_routing
-global_route -start_incremental
 
 # hold leftovers
 # repair_timing can leave a few hold endpoints short (RSZ-0064), so each gets a chain of
