@@ -1,0 +1,87 @@
+==================================
+Closure pass (run 6)
+==================================
+
+Run 6 takes the fixes of run 5's sign-off misses through the whole flow. It
+ran by ``make route`` in the existing ``build/``, from synthesis at commit
+``900df45``. The clock tree was built again at ``bd1db47`` and ``60db27b``, and
+the route stage ran four times, at ``900df45``, ``bd1db47``, ``60db27b`` and
+``df66a86``, as described under "Hold repair". Placement and the clock tree
+use 4 threads and the router 12. Slack is at SS for setup and FF for hold
+unless the row says otherwise.
+
+What changed
+============
+
+- Synthesis runs ``synth -nordff``, so that no flop is merged into a table's
+  read port (sign-off's ``rtl`` check, run 5).
+- ``rtl/ucix_job_table.sv`` takes the transfer request after a ring reset only
+  once the ring node has been seen to drop it (the ring unit bench's crossing
+  rule 5 failed on the frozen RTL).
+- The outline is the specification's fixed 513.0 x 128.25 um.
+- The supply grid reaches the rows beside the SRAMs, and M8 and M9 are wider
+  and M8 denser (``runs/grid_ir.rst``).
+- Every SRAM read data pin drives one buffer in its pin channel, and every
+  ``repair_design`` keeps a 20% slew margin.
+- Clock leaves longer than 30 um are split (85 of them).
+- Hold is repaired to 15 ps after the tree and to 20 ps in the route stage.
+- The GDS takes its signal wires from the database (``scripts/def_to_gds.py``)
+  and the ECO stage writes its database before it extracts.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cells
+   * - floorplan
+     - none
+     - not timed
+     - not timed
+     - not timed
+     - utilization 52.9%
+   * - placement
+     - placement estimate, ideal clocks
+     - -11.6
+     - -138.4
+     - not timed
+     - 107,410 (SLVT 23.0%)
+   * - clock tree
+     - placement estimate
+     - -37.1 at SS, 1 endpoint
+     - -37.1
+     - 10.5 at FF, 16.7 at SS
+     - 113,096 (699 clock, 4,640 hold buffers)
+
+Hold repair
+===========
+
+Run 5 lost 18 ps of hold at FF between the route stage's global-route
+estimate and extraction, so run 6 first raised the route stage's hold margin
+from 10 to 25 ps. Hold repair then found 7,084 endpoints under the margin on
+global-route parasitics and had not finished after 40 minutes. A stack of
+the process showed why: every hold buffer made the parasitics estimator
+reroute the dirty nets, and FastRoute checked the whole grid each time.
+
+::
+
+    #1  grt::FastRouteCore::check2DEdgesUsage()
+    #5  grt::GlobalRouter::updateDirtyRoutes(bool)
+    #6  est::EstimateParasitics::updateParasitics()
+    #7  rsz::RepairHold::makeHoldDelay(...)
+
+Moving the whole margin to the clock tree stage (25 ps on placement
+parasitics, ``bd1db47``) made things worse: 8,593 endpoints, 10,920 hold
+buffers and RSZ-0064 at -39.0 ps, where 15 ps had given 4,640 buffers and
++10.5 ps. The tree stage went back to 15 ps, and the route stage now repairs
+hold on placement parasitics to 20 ps (``60db27b``). That run crashed in the
+next ``detailed_placement`` (signal 11 in ``GlobalRouter::addDirtyNet``),
+because the 4,397 new hold buffers' nets were made before the router entered
+incremental mode and it had never seen them. The router now enters
+incremental mode before the hold repair (``df66a86``).
