@@ -85,3 +85,37 @@ next ``detailed_placement`` (signal 11 in ``GlobalRouter::addDirtyNet``),
 because the 4,397 new hold buffers' nets were made before the router entered
 incremental mode and it had never seen them. The router now enters
 incremental mode before the hold repair (``df66a86``).
+
+SRAM access stubs and M4.W.5
+============================
+
+The kit's DRC deck wants M4 at least 44 nm wide in x (M4.W.5). Each SRAM
+access stub's M4 piece is 24 nm wide and 87 nm long, across M4's preferred
+direction from the 24 x 24 nm pin, so every stub breaks the rule twice (26
+markers in the 136 sampled windows of run 5 rebuilt with patches kept, about
+1,100 over the die). The deck sees only this M4, because the SRAM has no
+layout. Three stub shapes were tried on that database, each checked with the
+deck on clips of 184 stubs and with the router's own check on one pin row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stub M4
+     - deck, M4.W.5
+     - router's check
+   * - 24 nm, as drawn
+     - 368
+     - 0 markers
+   * - 44 nm wide, over the pin
+     - 0
+     - 186 shorts with the SRAM's obstruction, 96 spacing to its supply pins, 24 corner spacing
+   * - 44 nm wide, from the macro edge outward
+     - 0
+     - 278 shorts, 276 "rect only", 84 spacing
+
+The two rule sets disagree at these pins: the router's technology LEF sees a
+24 nm pin under an M4 obstruction that covers the whole macro, with supply
+pins 24 nm away. A fix needs access along M4's preferred direction, such as
+an SRAM abstract with its pins on a long edge, which the 166.6 um SRAM cannot
+have standing in a 128.25 um die. The stub stays as drawn, and the class
+stays open.
