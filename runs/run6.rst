@@ -119,3 +119,61 @@ pins 24 nm away. A fix needs access along M4's preferred direction, such as
 an SRAM abstract with its pins on a long edge, which the 166.6 um SRAM cannot
 have standing in a 128.25 um die. The stub stays as drawn, and the class
 stays open.
+
+Clock arrival by unit
+=====================
+
+After the tree, the ``clk`` registers are clocked between 564 and 690 ps at
+SS (placement parasitics, ``scripts/clock_spread.tcl`` on ``cts.odb``). The
+units' means differ by 64 ps, and each gated branch adds its own spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - ``u_front``
+     - 1,283
+     - 585.0
+     - 600.0
+     - 667.5
+   * - ``u_buffers``
+     - 690
+     - 563.8
+     - 629.3
+     - 672.0
+   * - ``u_back``
+     - 2,521
+     - 626.7
+     - 638.4
+     - 666.3
+   * - ``u_dft.lanes[0]``
+     - 1,917
+     - 627.5
+     - 644.0
+     - 667.1
+   * - ``u_dft.lanes[1]``
+     - 2,009
+     - 633.3
+     - 661.7
+     - 690.1
+   * - ``u_dft`` (control)
+     - 261
+     - 635.9
+     - 663.6
+     - 676.6
+   * - ``u_table``
+     - 467
+     - 652.1
+     - 655.5
+     - 674.5
+
+With the launch clock late and the capture clock early, hold repair adds
+long buffer chains, and where such a chain lies on a setup path as well, it
+costs setup. The worst path at global route runs from the front end's
+``beat_gain[1]`` (clocked at 686.5 ps) through seven hold buffers into the
+equalizer's ``exponent_2[2]`` (clocked at 557.4 ps) and misses by 51.1 ps.
+Balancing the gated branches of the tree is the next work on timing.
