@@ -113,10 +113,58 @@ typical-only model and are estimates.
      - 0
      - 0 router violations
      - 109,643 cells, 13,946 of cells
+   * - :doc:`grid_ir`, two grids on run 5's database
+     - sign-off ``ir`` only
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not checked
+     - run 5's
+   * - :doc:`eco_attempt`, two attempts on run 5's ``route.odb``
+     - ECO detailed route, stopped at 20 GB
+     - -13.9 before repair
+     - -32.7 before repair
+     - -17.5 at FF before repair
+     - not run
+     - not reached
+     - run 5's and 59 hold buffers
+   * - :doc:`run6`, route stage at 25 ps on global-route parasitics
+     - hold repair, stopped after 40 minutes
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 113,096 cells after the tree
+   * - :doc:`run6`, tree at 25 ps
+     - clock tree
+     - -37.4
+     - -148.4
+     - -37.2 at FF
+     - not reached
+     - not reached
+     - 119,376 cells
+   * - :doc:`run6`, route stage on placement parasitics
+     - detailed placement, crashed (signal 11)
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - not reached
+     - 113,096 and 4,397 hold buffers
+   * - :doc:`run6`
+     - detailed route, running
+     - -51.1 at global route
+     - -1,886.9 at global route
+     - 12.1 at FF at global route
+     - 0
+     - running
+     - 113,096 and 4,397 hold buffers
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``
 stays at 2 and the lane area attempt of runs 2 and 3. The picture in
-``runs/layout.png`` is run 5's routed database (M4 to M7 and the
-supply straps), written by ``scripts/layout_picture.py``.
+``runs/layout.png`` is drawn by ``scripts/layout_picture.py`` from the final
+DEF of the run that the README names.
 
