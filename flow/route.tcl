@@ -85,8 +85,12 @@ write_db $build/global_route.odb
 # sram pin access
 # The SRAM clock pin is marked CLOCK once the Liberty is read, and open_sram_pins takes only
 # signal pins, so the pin is marked as a signal while the access terminals are made.
+# The SRAM read data nets, held since placement, are released for the same reason.
 set clock_mterm [[[ord::get_db] findMaster $::env(SRAM_MASTER)] findMTerm clk]
 $clock_mterm setSigType SIGNAL
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
 global_route -start_incremental
 puts "route: [open_sram_pins $::env(SRAM_MASTER)] sram pins given access terminals"
 global_route -end_incremental -congestion_report_file $build/congestion_sram.rpt
