@@ -177,3 +177,32 @@ costs setup. The worst path at global route runs from the front end's
 ``beat_gain[1]`` (clocked at 686.5 ps) through seven hold buffers into the
 equalizer's ``exponent_2[2]`` (clocked at 557.4 ps) and misses by 51.1 ps.
 Balancing the gated branches of the tree is the next work on timing.
+
+Route stage
+===========
+
+The last route stage ran its global route, repair and hold repair from the
+clock tree database at ``df66a86`` and wrote ``global_route.odb``, then
+stopped where the access terminals were made (ODB-0372: the SRAM read data
+nets were still dont-touch from placement). ``flow/route.tcl`` now releases
+them first (``d30782a``), and the rest of the stage ran from
+``global_route.odb`` in a session of its own, the script's lines from the
+SRAM pin access on, so that the global route and repair were not redone. The
+stage's inputs hash was written for the fixed script.
+
+Global route has no overflow (M2 28.0%, M3 21.8%, M4 18.9% used) and
+761,272 um of wire. Hold repair on placement parasitics found 5,521
+endpoints under 20 ps and inserted 4,397 buffers. Detailed routing with 12
+threads ended with no violation and no unrouted net in 85 minutes, with a
+peak of 40.0 GB, and fill placed 837,299 filler cells.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22119.
+   [INFO DRT-0199]   Number of violations = 2148.
+   [INFO DRT-0199]   Number of violations = 1197.
+   [INFO DRT-0199]   Number of violations = 29.
+   [INFO DRT-0199]   Number of violations = 0.
+   detailed route: 0 unrouted nets
+   global route, slow: setup wns -51.1 ps, tns -1886.9 ps; hold wns 21.6 ps, tns 0.0 ps
+   global route, fast: setup wns 304.1 ps, tns 0.0 ps; hold wns 12.1 ps, tns 0.0 ps
