@@ -154,12 +154,12 @@ typical-only model and are estimates.
      - not reached
      - 113,096 and 4,397 hold buffers
    * - :doc:`run6`
-     - detailed route, running
+     - detailed route
      - -51.1 at global route
      - -1,886.9 at global route
      - 12.1 at FF at global route
      - 0
-     - running
+     - 0 router violations
      - 113,096 and 4,397 hold buffers
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and

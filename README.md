@@ -22,8 +22,9 @@ Size section, `runs/lanes.rst`, `runs/synth_area.rst`).
 The last complete sign-off is that of run 5 (`runs/first_pass.rst`, commit
 `8a5cf28`, RTL of `c11e50e`), recorded in `runs/signoff.csv`. Run 6
 (`runs/run6.rst`) carries the fixes of run 5's misses from synthesis at
-commit `900df45`; its route stage was running when this was written, and its
-figures below are the flow's own, named as such. A "trial" figure comes from
+commit `900df45`; it is routed with no violation, its final stage and
+sign-off were running when this was written, and its figures below are the
+flow's own, named as such. A "trial" figure comes from
 sign-off on run 5's database with one fix applied in a scratch folder
 (`runs/grid_ir.rst`, the GDS and ECO records). Slack is on extracted
 parasitics with 5% derates and 27 ps of setup uncertainty. The SRAM has only
@@ -42,7 +43,7 @@ a typical timing view, so slack and power through it are estimates.
 | SLVT share | at most 32% | 23.0% after placement | run 6 `place.rpt` |
 | utilization | 53% | 52.9% at the floorplan | run 6 `floorplan.rpt` |
 | scan | eight chains | eight chains, one lockup latch, all flushed | run 5, `make scan-shift` |
-| routing | no overflow, no violation | run 6: 0 overflow at global route; trial on run 5 with patches kept: 0 markers | run 6 `route.log`, trial sign-off `routing` |
+| routing | no overflow, no violation | run 6: 0 overflow, 0 router violations, 0 unrouted nets; trial on run 5 with patches kept: 0 markers in sign-off's check | run 6 `route.log`, trial sign-off `routing` |
 | coverage | 90% of lines and branches | passed | sign-off, CI |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants` at `5b0d57b` |
 | power, func workload | none stated | 73.2 mW at TT | run 5, sign-off `power` |
@@ -97,7 +98,7 @@ Open items, in `signoff/pending` with their figures:
 - DRC M4.W.5 at the SRAM access stubs. The deck wants M4 at least 44 nm wide,
   while the router's rules forbid a wider stub beside the SRAM's obstruction
   and supply pins; three stub shapes were tried (`runs/run6.rst`).
-- Run 6 has not finished, so none of its sign-off figures exist yet.
+- Run 6's sign-off had not finished when this was written.
 
 Known weaknesses, not in the pending list because no check fails on them:
 six mutants survive that change no port by the arguments in
