@@ -206,3 +206,20 @@ peak of 40.0 GB, and fill placed 837,299 filler cells.
    detailed route: 0 unrouted nets
    global route, slow: setup wns -51.1 ps, tns -1886.9 ps; hold wns 21.6 ps, tns 0.0 ps
    global route, fast: setup wns 304.1 ps, tns 0.0 ps; hold wns 12.1 ps, tns 0.0 ps
+
+Extracted timing
+================
+
+The ECO stage extracts the routed block and, with repair off, only reports.
+
+.. code-block:: text
+
+   routed, slow: setup wns -39.2 ps, tns -713.4 ps; hold wns -7.8 ps, tns -18.9 ps
+   routed, fast: setup wns 289.3 ps, tns 0.0 ps; hold wns -7.9 ps, tns -22.1 ps
+
+The worst setup paths start at the front end's ``start_valid`` and
+``beat_gain[1]`` and end in the estimator's multiplicand and the
+equalizer's exponent, as at global route. The hold misses are
+``s_axis_tdata`` bits into the front end, 7.9 ps at FF where run 5 had
+17.5 ps: the route stage's 20 ps margin on placement parasitics did not cover
+all of the difference to extraction.

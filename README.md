@@ -35,8 +35,8 @@ a typical timing view, so slack and power through it are estimates.
 | latency, 3,240 points, last subcarrier to last LLR | at most 16,000 cycles | 13,116 | bench `bound3240`, `workload` |
 | equalizer, port register to buffer write | at most 13 cycles | 12 in every size | bench, every run (`doc/verification.rst`) |
 | symbol interval at the minimum spacing | at most 20,089 cycles | 13,116 | bench `workload` |
-| core clock, setup at SS | 889 ps | run 5: -13.9 ps extracted; run 6: -51.1 ps at global route | run 5 `final.rpt`, run 6 `route.rpt` |
-| hold | met | run 5: func -17.5 ps at FF extracted; run 6: +12.1 ps at FF at global route | run 5 `final.rpt`, run 6 `route.rpt` |
+| core clock, setup at SS | 889 ps | run 5: -13.9 ps extracted; run 6: -39.2 ps extracted (TNS -713 ps) | run 5 `final.rpt`, run 6 `eco.rpt` |
+| hold | met | run 5: -17.5 ps at FF extracted; run 6: -7.9 ps at FF and -7.8 ps at SS extracted | run 5 `final.rpt`, run 6 `eco.rpt` |
 | synthesized cells | at most 162,000 (1.5 x the locked 108,000) | 99,823 | trial, sign-off `size` on the `-nordff` netlist of the frozen RTL |
 | placed cells | about 110,000 (measured plan) | 113,096 after the tree | run 6 `cts.rpt` |
 | die area | at most 65,800 um2 | 65,792 um2 (513.0 x 128.25 um) | run 6 `floorplan.rpt` |
@@ -87,7 +87,8 @@ requires `rst_n` low across at least one rising edge of `clk`.
 
 Open items, in `signoff/pending` with their figures:
 
-- Slack. Run 6 reads -51.1 ps setup at global route (TNS -1,887 ps). The
+- Slack. Run 6 reads -39.2 ps setup (TNS -713 ps) and -7.9 ps hold on
+  extracted parasitics, and -51.1 ps setup at global route. The
   clock tree spreads the register clocks from 330 to 690 ps (run 6
   `cts.rpt`), so hold repair puts long buffer chains on paths such as the
   front end's `beat_gain` registers into the equalizer, whose launch clock is
