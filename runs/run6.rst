@@ -223,3 +223,27 @@ equalizer's exponent, as at global route. The hold misses are
 ``s_axis_tdata`` bits into the front end, 7.9 ps at FF where run 5 had
 17.5 ps: the route stage's 20 ps margin on placement parasitics did not cover
 all of the difference to extraction.
+
+Final stage
+===========
+
+The final stage drew 804,848 wire segments and 178,294 router patches from
+the database into the GDS. It placed 119,590 cells (SLVT 21.7%) and 837,299
+fill cells. Its own report shows the same slack as the ECO stage and slew
+misses that the sign-off's electrical check will judge.
+
+.. code-block:: text
+
+   max slew
+   _122553_/B2                           320.00  973.90 -653.90 (VIOLATED)
+   clone_1_u_buffers.buffer[0].bank[1].u_gate.u_icg/GCLK  320.00  384.23  -64.23 (VIOLATED)
+   clone9646/A                           320.00  359.05  -39.05 (VIOLATED)
+
+The first is a pin tied low by a ``TIELOx1`` cell placed far from it; tie
+cells are not yet moved to their loads. The second is the first net after a
+cloned SRAM port clock gate, and the third a repair clone at FF.
+
+The picture (``runs/layout.png``, ``make picture``) shows part of the front
+end placed at the bottom of the die near ``m_axis``, far from ``s_axis`` at
+the top, which lengthens the paths from the beat registers into the
+equalizer.

@@ -9,7 +9,7 @@ error power, and sends 8-bit max-log LLRs with HARQ-ACK, CSI and data tags. It
 is one flat ASAP7 block clocked at 1.125 GHz with six `fakeram7_2048x39`
 SRAMs, implemented with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![layout of run 5: cells shaded by unit, the six SRAMs outlined and named, pins; supply grid left out](runs/layout.png)
+![layout of run 6: cells shaded by unit, the six SRAMs outlined and named, pins; supply grid left out](runs/layout.png)
 
 The block is about twice the size first planned: about 100,000 synthesized
 and 113,000 placed cells against an estimate of 55,000. Two transform lanes
@@ -38,9 +38,9 @@ a typical timing view, so slack and power through it are estimates.
 | core clock, setup at SS | 889 ps | run 5: -13.9 ps extracted; run 6: -39.2 ps extracted (TNS -713 ps) | run 5 `final.rpt`, run 6 `eco.rpt` |
 | hold | met | run 5: -17.5 ps at FF extracted; run 6: -7.9 ps at FF and -7.8 ps at SS extracted | run 5 `final.rpt`, run 6 `eco.rpt` |
 | synthesized cells | at most 162,000 (1.5 x the locked 108,000) | 99,823 | trial, sign-off `size` on the `-nordff` netlist of the frozen RTL |
-| placed cells | about 110,000 (measured plan) | 113,096 after the tree | run 6 `cts.rpt` |
+| placed cells | about 110,000 (measured plan) | 119,590 routed (4,640 and 4,397 hold buffers) | run 6 `final.rpt` |
 | die area | at most 65,800 um2 | 65,792 um2 (513.0 x 128.25 um) | run 6 `floorplan.rpt` |
-| SLVT share | at most 32% | 23.0% after placement | run 6 `place.rpt` |
+| SLVT share | at most 32% | 21.7% routed | run 6 `final.rpt` |
 | utilization | 53% | 52.9% at the floorplan | run 6 `floorplan.rpt` |
 | scan | eight chains | eight chains, one lockup latch, all flushed | run 5, `make scan-shift` |
 | routing | no overflow, no violation | run 6: 0 overflow, 0 router violations, 0 unrouted nets; trial on run 5 with patches kept: 0 markers in sign-off's check | run 6 `route.log`, trial sign-off `routing` |
