@@ -154,13 +154,13 @@ typical-only model and are estimates.
      - not reached
      - 113,096 and 4,397 hold buffers
    * - :doc:`run6`
-     - detailed route
-     - -51.1 at global route
-     - -1,886.9 at global route
-     - 12.1 at FF at global route
+     - GDS and sign-off
+     - -39.2 extracted
+     - -711.3 extracted
+     - -11.8 at FF, -15.2 at SS, extracted
      - 0
-     - 0 router violations
-     - 113,096 and 4,397 hold buffers
+     - 0 router violations; 26 M4.W.5 in sign-off's deck
+     - 119,590 cells, 14,717 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

@@ -247,3 +247,60 @@ The picture (``runs/layout.png``, ``make picture``) shows part of the front
 end placed at the bottom of the die near ``m_axis``, far from ``s_axis`` at
 the top, which lengthens the paths from the beat registers into the
 equalizer.
+
+Sign-off
+========
+
+``make signoff-record`` ran the own checks and ``signoff run --record -j 12``
+on the final database, started on the tree of commit ``183bf4e``; the whole
+run took 58 minutes.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+   OPEN  slack        38 of 42 items passed
+   FAIL  clocks       14 of 16 items passed
+   OPEN  drc          3 of 4 items passed
+   PASS  routing      6 of 6 items passed, 3426 s
+   SIGNOFF FAIL ucix (not signed off): 24 passed; failed: clocks, electrical; open: drc, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 5
+     - run 6
+   * - slack, func setup at SS
+     - -674.6 ps (scan_in into a ring_clk SI)
+     - -39.2 ps, 58 endpoints
+   * - slack, hold
+     - func -11.0 ps at SS, shift -205.4 ps
+     - func -15.2 ps at SS and -11.8 ps at FF, 7 endpoints; shift met
+   * - structure, crossings, rtl, lvs, routing, ir
+     - fail
+     - pass
+   * - IR drop
+     - VDD 26.5%, VSS 43.6%
+     - VDD 1.83%, VSS 1.31% (74.8 mW)
+   * - DRC
+     - 44,642 markers in five rules
+     - 26 M4.W.5 at the SRAM access stubs
+   * - slew, SS
+     - 95 pins, worst 394.6 ps (SRAM read data)
+     - 21 pins, worst 973.9 ps (a tie cell far from its load)
+   * - clock-pin slew, TT
+     - 42 pins, worst 86.2 ps
+     - 1 pin, 99.6 ps
+   * - timed endpoints
+     - 38,034
+     - 19,534
+
+The SRAM read data no longer breaks the slew limit. The new slew misses are
+a tie cell placed far from its one load, the output of the cloned SRAM port
+clock gates, and repair clones at FF. Of the own checks, scan shift,
+four-state, SLVT share and floorplan pass, and the clone check fails on
+``u_back.active_modulation[1]_clone1`` at -3.7 ps setup.
+
+The sign-off configuration gave the SRAMs no power in this run. A second run
+of the power and IR checks with 4 mW for each SRAM
+(``power.macro_mw``) followed it (``signoff run --only power,ir``).

@@ -71,6 +71,8 @@ reason = "the table loads the snapshot with the status_ack toggle and holds it u
 [power]
 mode = "func"
 workload = "test=workload"
+# the SRAM model has no power; 4 mW for each active SRAM, as the specification budgets
+macro_mw.fakeram7_2048x39 = 4.0
 
 # feed points for the chip's bumps, printed by scripts/feed_points.tcl from the grid
 sources.VDD = [["M9", 31.160, 32.062], ["M9", 31.160, 96.187], ["M9", 81.160, 32.062], ["M9", 81.160, 96.187], ["M9", 131.160, 32.062], ["M9", 131.160, 96.187], ["M9", 181.160, 32.062], ["M9", 181.160, 96.187], ["M9", 231.160, 32.062], ["M9", 231.160, 96.187], ["M9", 281.160, 32.062], ["M9", 281.160, 96.187], ["M9", 331.160, 32.062], ["M9", 331.160, 96.187], ["M9", 381.160, 32.062], ["M9", 381.160, 96.187], ["M9", 431.160, 32.062], ["M9", 431.160, 96.187], ["M9", 481.160, 32.062], ["M9", 481.160, 96.187]]

@@ -19,64 +19,63 @@ Size section, `runs/lanes.rst`, `runs/synth_area.rst`).
 
 ## Targets and results
 
-The last complete sign-off is that of run 5 (`runs/first_pass.rst`, commit
-`8a5cf28`, RTL of `c11e50e`), recorded in `runs/signoff.csv`. Run 6
-(`runs/run6.rst`) carries the fixes of run 5's misses from synthesis at
-commit `900df45`; it is routed with no violation, its final stage and
-sign-off were running when this was written, and its figures below are the
-flow's own, named as such. A "trial" figure comes from
-sign-off on run 5's database with one fix applied in a scratch folder
-(`runs/grid_ir.rst`, the GDS and ECO records). Slack is on extracted
-parasitics with 5% derates and 27 ps of setup uncertainty. The SRAM has only
-a typical timing view, so slack and power through it are estimates.
+Figures come from run 6 (`runs/run6.rst`): the flow from synthesis at commit
+`900df45` with the route stage finished at `d30782a` (RTL of `900df45`), and
+`make signoff-record` on its database, started on the tree of commit
+`183bf4e` and recorded in `runs/signoff.csv`. Slack is sign-off's, on extracted parasitics with 5%
+derates and 27 ps of setup uncertainty. The SRAM has only a typical timing
+view and no power model, so slack, power and IR drop through it are
+estimates.
 
-| target | specification | measured | source |
+| target | specification | measured, run 6 | source |
 |---|---|---|---|
 | latency, 3,240 points, last subcarrier to last LLR | at most 16,000 cycles | 13,116 | bench `bound3240`, `workload` |
-| equalizer, port register to buffer write | at most 13 cycles | 12 in every size | bench, every run (`doc/verification.rst`) |
+| equalizer, port register to buffer write | at most 13 cycles | 12 in every size | bench (`doc/verification.rst`) |
 | symbol interval at the minimum spacing | at most 20,089 cycles | 13,116 | bench `workload` |
-| core clock, setup at SS | 889 ps | run 5: -13.9 ps extracted; run 6: -39.2 ps extracted (TNS -713 ps) | run 5 `final.rpt`, run 6 `eco.rpt` |
-| hold | met | run 5: -17.5 ps at FF extracted; run 6: -7.9 ps at FF and -7.8 ps at SS extracted | run 5 `final.rpt`, run 6 `eco.rpt` |
-| synthesized cells | at most 162,000 (1.5 x the locked 108,000) | 99,823 | trial, sign-off `size` on the `-nordff` netlist of the frozen RTL |
-| placed cells | about 110,000 (measured plan) | 119,590 routed (4,640 and 4,397 hold buffers) | run 6 `final.rpt` |
-| die area | at most 65,800 um2 | 65,792 um2 (513.0 x 128.25 um) | run 6 `floorplan.rpt` |
-| SLVT share | at most 32% | 21.7% routed | run 6 `final.rpt` |
-| utilization | 53% | 52.9% at the floorplan | run 6 `floorplan.rpt` |
-| scan | eight chains | eight chains, one lockup latch, all flushed | run 5, `make scan-shift` |
-| routing | no overflow, no violation | run 6: 0 overflow, 0 router violations, 0 unrouted nets; trial on run 5 with patches kept: 0 markers in sign-off's check | run 6 `route.log`, trial sign-off `routing` |
-| coverage | 90% of lines and branches | passed | sign-off, CI |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants` at `5b0d57b` |
-| power, func workload | none stated | 73.2 mW at TT | run 5, sign-off `power` |
-| static IR drop | within 3% a rail | trial: 1.73% VDD, 1.45% VSS with run 6's grid (run 5: 26.5% and 43.6%) | trial sign-off `ir` |
-| DRC | clean | trial on run 5 with patches kept: only M4.W.5 at the SRAM access stubs, 26 in 136 of 676 windows | trial sign-off `drc` |
-| LVS | clean | trial: clean with the new GDS stream | trial sign-off `lvs` |
-| clock-pin slew at TT | at most 60 ps | run 5: 86.2 ps on 42 pins; run 6 splits long leaves, not yet measured | run 5, sign-off `clocks` |
+| core clock, setup at SS | 889 ps | -39.2 ps, 58 of 9,564 endpoints (func); shift met | sign-off `slack` |
+| hold | met | func -15.2 ps at SS, -11.8 ps at FF, 7 endpoints (`s_axis_tdata` into the front end); shift met | sign-off `slack` |
+| synthesized cells | at most 162,000 (1.5 x the locked 108,000) | 100,230 without buffers and ties (102,468 in all) | sign-off `size` |
+| placed cells | about 110,000 (measured plan) | 119,590 (9,037 hold buffers) | `final.rpt` |
+| die area | at most 65,800 um2 | 65,792 um2 (513.0 x 128.25 um) | `floorplan.rpt`, sign-off `goals` |
+| SLVT share | at most 32% | 21.7% | `make vt-share` |
+| utilization | 53% | 52.9% at the floorplan | `floorplan.rpt` |
+| scan | eight chains | eight chains of 1,153 to 1,156 flops, one lockup latch, all flushed | `make scan-shift` |
+| routing | no overflow, no violation | 0 overflow, 0 router violations; sign-off's routing check passes | `route.log`, sign-off `routing` |
+| coverage | 90% of lines and branches | passed | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 16 of 20 at `5b0d57b`) | sign-off `mutants` |
+| power, func workload | none stated | 74.8 mW at TT without the SRAMs | sign-off `power` |
+| static IR drop | within 3% a rail | VDD 1.83%, VSS 1.31% without the SRAMs' power; IRSRAM | sign-off `ir` |
+| DRC | clean | only M4.W.5 at the SRAM access stubs (26 in 136 of 676 windows) | sign-off `drc` |
+| LVS | clean | clean | sign-off `lvs` |
+| RTL against netlist, equivalence, gate simulation | pass | pass | sign-off `rtl`, `equiv`, `gatesim` |
+| crossings | every crossing listed | 3,052 crossings in five schemes, pass | sign-off `crossings` |
+| slew | at most 320 ps | 21 pins over at SS, worst 973.9 ps (a tie cell far from its load) | sign-off `electrical` |
+| clock-pin slew at TT | at most 60 ps | 99.6 ps on 1 of 9,253 pins (run 5: 42 pins) | sign-off `clocks` |
 
 ## Status
 
-The block is not signed off. Run 5 ended in SIGNOFF FAIL with 17 checks
-passed. Each of its misses was traced to a cause, and the fixes are in the
-flow, the constraints and the configuration.
+The block is not signed off: run 6's verdict is SIGNOFF FAIL with 24 checks
+passed, clocks and electrical failed, and DRC and slack open (run 5: 17
+passed). The own checks pass but for the clone check (one clone at -3.7 ps
+setup). Each of run 5's misses was traced to a cause
+and fixed in the flow, the constraints or the configuration.
 
 - Constraints: the scan flops' Liberty keeps an unconditional setup and hold
   check on D and on SI, so each mode now disables the checks of the input it
-  never selects. This removed run 5's -674.6 ps setup (scan_in timed into a
-  ring_clk flop) and the shift-mode hold misses into the synchronizers; the
-  crossing entries now name every clk/ring_clk scheme. On run 5's database,
-  crossings, structure, sdc, constrained and exceptions pass.
+  never selects. This removed run 5's -674.6 ps setup (`scan_in` timed into a
+  ring_clk flop) and the shift-mode hold misses; shift timing now passes.
+- Crossings and structure pass, with a `[[crossing]]` entry for every scheme
+  and the lockup latch listed.
 - RTL check: a Yosys step had moved the twiddle angle register behind a
-  table as unnamed flops; synthesis now runs with `-nordff`, and rtl, equiv
-  and gatesim pass on that netlist (trial).
-- IR drop: the rails of the rows beside the SRAMs met no strap; the grid now
-  reaches them, and M8 and M9 are wider (trial: 1.73% and 1.45%).
+  table as unnamed flops; synthesis runs with `-nordff`, and rtl passes.
+- IR drop: the rails of the rows beside the SRAMs met no strap (26.5% and
+  43.6% in run 5); the grid now reaches them and M8 and M9 are wider
+  (`runs/grid_ir.rst`).
 - Routing and DRC: the ECO stage had extracted before writing its database,
-  which dropped every router patch; rebuilt in order from run 5's routed
-  database, routing shows 0 markers and DRC only M4.W.5.
+  which dropped every router patch; it now writes first. Only M4.W.5 at the
+  SRAM access stubs remains.
 - LVS: KLayout's DEF reader lost seven short M2 wires; the GDS now takes its
-  wires from the database, and LVS is clean (trial).
-- Slew and clock slew: every SRAM read pin drives one buffer in its pin
-  channel, repair keeps a 20% slew margin, and clock leaves over 30 um are
-  split. Run 6 will show whether these meet the limits.
+  wires from the database (`scripts/def_to_gds.py`), and LVS is clean.
 
 Two faults were found and one was fixed. The ring unit bench's crossing rules
 showed that a ring reset of one or two ring cycles made the core apply the
@@ -87,26 +86,29 @@ requires `rst_n` low across at least one rising edge of `clk`.
 
 Open items, in `signoff/pending` with their figures:
 
-- Slack. Run 6 reads -39.2 ps setup (TNS -713 ps) and -7.9 ps hold on
-  extracted parasitics, and -51.1 ps setup at global route. The
-  clock tree spreads the register clocks from 330 to 690 ps (run 6
-  `cts.rpt`), so hold repair puts long buffer chains on paths such as the
-  front end's `beat_gain` registers into the equalizer, whose launch clock is
-  129 ps later than the capture clock, and those chains cost setup. The ECO
-  stage, which could repair the routed block, needs the machine to itself
-  (about 40 GB in its router, `runs/eco_attempt.rst`) and is off. Balancing
-  the tree is the next work.
-- DRC M4.W.5 at the SRAM access stubs. The deck wants M4 at least 44 nm wide,
-  while the router's rules forbid a wider stub beside the SRAM's obstruction
+- Slack. After the tree the `clk` registers are clocked between 564 and
+  690 ps at SS, so hold repair puts buffer chains on late-launch paths, such
+  as the front end's `beat_gain` registers into the equalizer, and those
+  chains cost setup; part of the front end is also placed at the bottom of
+  the die, far from `s_axis`. The stream inputs still miss hold by up to
+  15.2 ps. The clone check fails on one clone at -3.7 ps setup for the same
+  reason. The ECO stage, which could repair the routed block, needs the
+  machine to itself (about 40 GB in its router, `runs/eco_attempt.rst`) and
+  is off. Balancing the tree's gated branches is the next work.
+- Slew: a tie cell placed far from its one load (973.9 ps), the first net
+  after the cloned SRAM port clock gates (384 ps) and repair clones at FF.
+- Clock-pin slew: one pin at 99.6 ps at TT.
+- DRC M4.W.5 at the SRAM access stubs: the deck wants M4 at least 44 nm wide,
+  while the router's rules reject a wider stub beside the SRAM's obstruction
   and supply pins; three stub shapes were tried (`runs/run6.rst`).
-- Run 6's sign-off had not finished when this was written.
 
 Known weaknesses, not in the pending list because no check fails on them:
 six mutants survive that change no port by the arguments in
 `doc/verification.rst`; a core reset shorter than about three ring cycles
 may let the status word reload while the ring node loads it (found by
-reading, not tested); a core reset pulse between two clock edges is outside
-the interface.
+reading, not tested). The integration notes (`doc/integration.rst`) still
+give run 5's figures, and `make handoff` and `signoff run --release` were
+not run on run 6's database.
 
 CI (`bash .ci/run`) runs the vectors check, the ring unit bench, sign-off's
 lock, design, bench, coverage and mutants checks, the flow through global
