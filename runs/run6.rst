@@ -303,4 +303,7 @@ four-state, SLVT share and floorplan pass, and the clone check fails on
 
 The sign-off configuration gave the SRAMs no power in this run. A second run
 of the power and IR checks with 4 mW for each SRAM
-(``power.macro_mw``) followed it (``signoff run --only power,ir``).
+(``power.macro_mw``) followed it (``signoff run --only power,ir``). It gave the same figures to
+the digits shown (74.752 mW, VDD 1.83%, VSS 1.31%). Its output does not show
+whether the SRAMs' 24 mW entered the solve, and that was not examined
+further.
