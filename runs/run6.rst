@@ -307,3 +307,20 @@ of the power and IR checks with 4 mW for each SRAM
 the digits shown (74.752 mW, VDD 1.83%, VSS 1.31%). Its output does not show
 whether the SRAMs' 24 mW entered the solve, and that was not examined
 further.
+
+Hand-off
+========
+
+``make handoff HANDOFF_RUN=6`` built ``build/handoff`` from the final
+database in the existing build, at commit ``130c9dc``. Its clock report on
+extracted parasitics gives these insertion delays from the clock port.
+
+.. code-block:: text
+
+   corner slow
+   clock     sinks       count      min     mean      max     skew
+   clk       registers    9152    478.7    546.0    589.5    110.8
+   clk       srams           6    504.5    540.5    582.4     77.9
+   ring_clk  registers     100    286.4    292.3    300.5     14.1
+   corner fast
+   clk       registers    9152    319.1    358.7    396.1     77.0

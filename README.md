@@ -107,8 +107,10 @@ six mutants survive that change no port by the arguments in
 `doc/verification.rst`; a core reset shorter than about three ring cycles
 may let the status word reload while the ring node loads it (found by
 reading, not tested). The integration notes (`doc/integration.rst`) still
-give run 5's figures, and `make handoff` and `signoff run --release` were
-not run on run 6's database.
+give run 5's figures. `make handoff HANDOFF_RUN=6` built the hand-off folder
+from run 6's database in the existing build (its manifest names commit
+`130c9dc`); it was not run from a clean checkout. `signoff run --release` was
+not run, and no release is named.
 
 CI (`bash .ci/run`) runs the vectors check, the ring unit bench, sign-off's
 lock, design, bench, coverage and mutants checks, the flow through global
