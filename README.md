@@ -12,7 +12,7 @@ SRAMs, implemented with our own Yosys and OpenROAD Tcl flow driven by make.
 ![layout of run 6: cells shaded by unit, the six SRAMs outlined and named, pins; supply grid left out](runs/layout.png)
 
 The block is about twice the size first planned: about 100,000 synthesized
-and 113,000 placed cells against an estimate of 55,000. Two transform lanes
+and 120,000 placed cells (run 6) against an estimate of 55,000. Two transform lanes
 are needed for the 16,000-cycle bound, and the lanes, the demapper and the
 equalizer each came out at about twice their estimates (the specification's
 Size section, `runs/lanes.rst`, `runs/synth_area.rst`).
