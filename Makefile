@@ -36,7 +36,7 @@ INPUTS_floorplan = $(BUILD)/synth.odb flow/floorplan.tcl flow/corners.tcl $(FLOW
 INPUTS_pdn = $(BUILD)/floorplan.odb flow/pdn.tcl
 INPUTS_global_place = $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_place = $(BUILD)/global_place.odb flow/place.tcl flow/corners.tcl $(FLOW_SDC)
-INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/clone.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/clone.tcl flow/clock_balance.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_route = $(BUILD)/cts.odb flow/route.tcl flow/sram_access.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl scripts/def_to_gds.py $(FLOW_SDC)
@@ -61,7 +61,7 @@ $(BUILD)/synth.odb: $(BUILD)/synth.inputs
 $(BUILD)/%.odb: $(BUILD)/%.inputs
 	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(BUILD)/$*.log
 
-export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SPAN CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SPAN CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_DELAY_STEP HOLD_SETUP_MARGIN
 export CLONE_REGISTERS CLONE_SPAN CLONE_SLACK CLONE_INVERTER
 export ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER HOLD_BUFFER_DELAY ROUTE_HOLD_LEFTOVER FILL_CELLS RCX_RULES
 

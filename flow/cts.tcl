@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/clone.tcl
+source flow/clock_balance.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/place.odb
 read_constraints constraints/flow.sdc
@@ -38,8 +39,19 @@ foreach inst [$block getInsts] {
     foreach iterm [$leaf getITerms] {
         if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
     }
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    if {[llength [$leaf getITerms]] > 2} {
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        # The tree builder clones a port clock gate for its SRAM alone, and the clone then
+        # drove the pin itself (run 6: an ICGx1 with 384 ps of slew at SS). The pin gets a
+        # leaf buffer on the gate's output.
+        incr sram_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUFFER)] clkbuf_sram_$sram_buffers]
+        set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $net
+        $pin disconnect
+        $pin connect $net
+    } elseif {[llength [$leaf getITerms]] > 2} {
         incr sram_buffers
         set parent [[$buffer findITerm A] getNet]
         set buffer [odb::dbInst_create $block [$buffer getMaster] clkbuf_sram_$sram_buffers]
@@ -85,6 +97,7 @@ proc place_at_centre {inst iterms} {
 }
 set span_limit [ord::microns_to_dbu $::env(CTS_LEAF_SPAN)]
 set leaves {}
+set mixed {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -93,10 +106,31 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend sinks $iterm }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    if {[llength $sinks] < 2 || [lsearch -exact [lmap sink $sinks {[[$sink getInst] getMaster] getName}] [[$driver getMaster] getName]] >= 0} continue
-    lappend leaves $driver
+    if {[llength $sinks] < 2} continue
+    set registers [lmap sink $sinks {expr {[string match BUF* [[[$sink getInst] getMaster] getName]] ? [continue] : $sink}}]
+    if {[llength $registers] == [llength $sinks]} {
+        lappend leaves $driver
+    } elseif {[llength $registers] && [tcl::mathfunc::max {*}[leaf_span $sinks]] > $span_limit} {
+        # A tree net that drives registers beside its buffers (run 6: 21 loads over 38 um,
+        # 99.6 ps of clock-pin slew at TT) hands its registers to a leaf buffer of their own.
+        lappend mixed $driver $registers
+    }
 }
 set split 0
+foreach {driver registers} $mixed {
+    incr split
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_leaf_$split]
+    set leaf [odb::dbNet_create $block clknet_leaf_$split]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    place_at_centre $buffer $registers
+    lappend leaves $buffer
+}
 while {[llength $leaves]} {
     set leaves [lassign $leaves driver]
     set net [[$driver findITerm Y] getNet]
@@ -125,15 +159,26 @@ puts "cts: $split long leaves split"
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
+estimate_parasitics -placement
+
+# clock branches
+file delete $build/clock_balance.rpt
+balance_report $build/clock_balance.rpt "after the tree"
+foreach pass {1 2} {
+    puts "cts: balance pass $pass, [balance_clock_branches $::env(CTS_BUFFER)] buffers added or removed"
+    estimate_parasitics -placement
+}
+balance_report $build/clock_balance.rpt "balanced"
 detailed_placement
 estimate_parasitics -placement
 
 # repair at both corners
 # Hold is repaired with a margin, because the SRAM inputs need about 50 ps of hold and the
-# extracted wires of the routed block differ from these estimates.
+# extracted wires of the routed block differ from these estimates. Hold buffers keep a setup
+# margin too: in run 6 six of them sat on the worst setup path.
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 global_connect
 
 # detailed placement

@@ -46,6 +46,15 @@ foreach object $held {
 }
 puts "place: $read_buffers sram read data buffers"
 
+# tie cells
+# Synthesis gives each constant one tie cell, whose net then spans the die (run 6: a TIELOx1
+# drove 19 pins over 451 um, 973.9 ps of slew). Each load gets a tie cell of its own beside it.
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # repair
 # A slew margin keeps the extracted wires of the routed block within the limit.
 estimate_parasitics -placement

@@ -54,7 +54,9 @@ SRAM_HALO = 2.16
 PLACE_DENSITY = 0.55
 SRAM_READ_BUFFER = BUFx4_ASAP7_75t_R
 # percent of the slew limit kept free by every repair_design
-SLEW_MARGIN = 20
+# Run 6 with 20: extracted slews reached 1.29 times the repair target at SS and 1.40 at FF
+# (a 96-load buffer on the scan enable), so 320 ps needs a target under 228 ps.
+SLEW_MARGIN = 35
 
 # routing
 SIGNAL_LAYERS = M1-M7
@@ -68,6 +70,10 @@ CTS_CLUSTER_DIAMETER = 40
 CTS_LEAF_SPAN = 30
 CTS_SETUP_MARGIN = 10
 CTS_HOLD_MARGIN = 15
+# delay of one BUFx12 delay stage at SS, for the branch balancing
+CTS_DELAY_STEP = 24
+# setup slack that hold repair leaves on each path it buffers, in ps
+HOLD_SETUP_MARGIN = 25
 
 # broadcast register clones, span in um and slack in ps
 CLONE_REGISTERS = u_back.active_weight u_back.active_modulation u_dft.active_angle_scale
