@@ -38,7 +38,7 @@ INPUTS_global_place = $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tc
 INPUTS_place = $(BUILD)/global_place.odb flow/place.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/clone.tcl flow/clock_balance.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_route = $(BUILD)/cts.odb flow/route.tcl flow/sram_access.tcl flow/corners.tcl $(FLOW_SDC)
-INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/eco_vt.tcl flow/eco_apply.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl scripts/def_to_gds.py $(FLOW_SDC)
 
 # A stage's settings are the variables that its scripts read, so a setting of a later
@@ -61,9 +61,14 @@ $(BUILD)/synth.odb: $(BUILD)/synth.inputs
 $(BUILD)/%.odb: $(BUILD)/%.inputs
 	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(BUILD)/$*.log
 
+# The ECO's flavour swaps go into the database that the stage wrote before extraction.
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log
+	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(BUILD)/eco_apply.log
+
 export CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_SPAN CTS_SETUP_MARGIN CTS_HOLD_MARGIN CTS_DELAY_STEP HOLD_SETUP_MARGIN
 export CLONE_REGISTERS CLONE_SPAN CLONE_SLACK CLONE_INVERTER
-export ECO_REPAIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER HOLD_BUFFER_DELAY ROUTE_HOLD_LEFTOVER FILL_CELLS RCX_RULES
+export ECO_REPAIR ECO_VT_SWAP ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_BUFFER HOLD_BUFFER_DELAY ROUTE_HOLD_LEFTOVER FILL_CELLS RCX_RULES
 
 # final layout
 # The GDS takes cells, pins, supply grid and vias from the DEF with the platform's layer

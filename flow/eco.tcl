@@ -20,6 +20,10 @@ proc extracted_timing {name} {
     foreach corner {slow fast} {
         read_spef -corner $corner $build/$name.spef
     }
+    return [timing_figures]
+}
+
+proc timing_figures {} {
     set figures {}
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -42,6 +46,7 @@ proc report_figures {report title figures} {
 # extracted timing of the routed block
 # extract_parasitics drops the router's patches from the wires, so the unchanged database
 # is written first.
+file delete $build/eco_swaps.txt
 write_db $build/eco.odb
 define_process_corner -ext_model_index 0 X
 set before [extracted_timing eco_before]
@@ -51,6 +56,33 @@ set setup_short [expr {[dict get $before slow max] < 0 || [dict get $before fast
 set hold_short [expr {[dict get $before slow min] < 0 || [dict get $before fast min] < 0}]
 report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build/eco_paths_before.rpt
 report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $build/eco_paths_before.rpt
+
+# flavour swaps
+# Swaps between threshold-voltage flavours need no routing (flow/eco_vt.tcl); the list is
+# applied to the database by flow/eco_apply.tcl.
+if {$::env(ECO_VT_SWAP) && ($setup_short || $hold_short)} {
+    source flow/eco_vt.tcl
+    set masters_before [vt_masters]
+    # Any change of a cell makes the global router mark its nets, which crashes unless the
+    # router is in incremental mode (signal 11 in GlobalRouter::addDirtyNet). This session's
+    # routing is never written, so the mode is not ended.
+    global_route -start_incremental
+    if {$setup_short} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
+            -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+    }
+    set hold_swaps [vt_repair_hold $::env(ECO_SETUP_MARGIN) 5]
+    set swaps [vt_write_swaps $masters_before $build/eco_swaps.txt]
+    puts $report "eco: $swaps flavour swaps, $hold_swaps of them for hold; no cell added or moved"
+    report_figures $report "after the swaps, same parasitics" [timing_figures]
+    report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build/eco_paths_after.rpt
+    report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $build/eco_paths_after.rpt
+    puts $report [format "eco stage: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+    close $report
+    puts [exec cat $build/eco.rpt]
+    exit
+}
+
 if {!$::env(ECO_REPAIR) || (!$setup_short && !$hold_short)} {
     puts $report [expr {$::env(ECO_REPAIR) ? "no endpoint short, database unchanged" : "repair off, database unchanged"}]
     close $report

@@ -95,6 +95,8 @@ ROUTE_HOLD_LEFTOVER = 5
 # patches, and the detailed router then needs about 40 GB whatever the size of the change
 # (runs/eco_attempt.rst), so the stage only reports the routed block's extracted timing.
 ECO_REPAIR = 0
+# Flavour swaps need no routing and run instead (flow/eco_vt.tcl).
+ECO_VT_SWAP = 1
 ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN = 5
 

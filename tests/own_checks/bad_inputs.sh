@@ -49,4 +49,16 @@ expect_failure clones_slack python3 scripts/check_clones.py $build/negative_clon
 head -n 3 $clones > $build/short_clones.rpt
 expect_failure clones_short python3 scripts/check_clones.py $build/short_clones.rpt
 
+# ECO flavour swaps: a swap that changes the cell's size, an unparsed line, and a change
+# that is not a flavour swap
+mkdir -p $build/eco
+cp $odb $build/eco/eco.odb
+inst=$(grep -o -m1 '^ *INVx1_ASAP7_75t_[LRS]* *[^ ]*' $netlist | awk '{print $2}')
+[[ -n $inst ]] || { echo "no INVx1 instance in $netlist"; exit 1; }
+echo "$inst INVx3_ASAP7_75t_SL" > $build/eco/eco_swaps.txt
+expect_failure eco_swap_size env FLOW_BUILD=$build/eco $OPENROAD flow/eco_apply.tcl
+echo "$inst INVx1_ASAP7_75t_SL extra" > $build/eco/eco_swaps.txt
+expect_failure eco_swap_line env FLOW_BUILD=$build/eco $OPENROAD flow/eco_apply.tcl
+expect_failure eco_swap_kind env CHECK_DB=$odb SWAPS=$build/eco/kind_swaps.txt $OPENROAD tests/own_checks/eco_flavour_bad.tcl
+
 exit $missed

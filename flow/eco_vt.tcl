@@ -1,0 +1,118 @@
+# Threshold-voltage swap ECO on the routed block, sourced by flow/eco.tcl once the extracted
+# parasitics are loaded.
+#
+# The kit's LVT, RVT and SLVT flavours of a cell have the same size and the same pin and
+# obstruction shapes; only the threshold implant layer differs. A swap between flavours
+# therefore leaves every wire and every pin access as it is and needs no routing, and the
+# extracted parasitics stay valid. Setup is repaired by swapping cells on failing paths to a
+# faster flavour (repair_timing with vt_swap alone); hold by swapping cells on failing hold
+# paths to a slower flavour where the setup slack through the cell allows it.
+#
+# The swaps are written to a list, which flow/eco_apply.tcl applies to the database that
+# eco.tcl wrote before extraction (extraction drops the router's patches).
+
+proc vt_flavour {master} {
+    if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base vt]} { return [list $base $vt] }
+    return {}
+}
+
+# Faster to slower.
+set ::vt_order {SL L R}
+
+proc vt_swap_to {inst vt} {
+    lassign [vt_flavour [[$inst getMaster] getName]] base
+    set master [[ord::get_db] findMaster $base$vt]
+    if {$master eq "NULL"} { return 0 }
+    set name [string map {\\ {}} [$inst getName]]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$base$vt] 0]
+    return 1
+}
+
+proc vt_worst_setup_through {pin} {
+    set paths [find_timing_paths -through $pin -scenes slow -path_delay max -group_path_count 1]
+    if {![llength $paths]} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Hold: for each failing endpoint at either corner, take the cells of its worst hold path,
+# nearest the endpoint first, and move one to the next slower flavour where the setup slack
+# through it stays above the margin. Paths are found again after every swap, because a swap
+# rebuilds the timing graph under any path already found.
+proc vt_hold_cells {endpoint scene} {
+    set paths [find_timing_paths -to $endpoint -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} { return {} }
+    set cells {}
+    foreach point [lreverse [get_property [lindex $paths 0] points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(SDF|DFF|DLL|ICG|TIE|fakeram)} [get_property $cell ref_name]]} continue
+        lappend cells [list [get_full_name $cell] [get_full_name $pin]]
+    }
+    return $cells
+}
+
+proc vt_repair_hold {setup_margin max_rounds} {
+    set swaps 0
+    for {set round 0} {$round < $max_rounds} {incr round} {
+        set changed 0
+        foreach scene {fast slow} {
+            set endpoints {}
+            foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+                lappend endpoints [get_full_name [get_property $path endpoint]]
+            }
+            foreach endpoint $endpoints {
+                foreach item [vt_hold_cells [get_pins $endpoint] $scene] {
+                    lassign $item cell_name pin_name
+                    set inst [sta::sta_to_db_inst [get_cells $cell_name]]
+                    set flavour [vt_flavour [[$inst getMaster] getName]]
+                    if {![llength $flavour]} continue
+                    set vt [lindex $flavour 1]
+                    set index [lsearch -exact $::vt_order $vt]
+                    if {$index == [llength $::vt_order] - 1} continue
+                    if {![vt_swap_to $inst [lindex $::vt_order [expr {$index + 1}]]]} continue
+                    if {[vt_worst_setup_through [get_pins $pin_name]] < $setup_margin} {
+                        vt_swap_to $inst $vt
+                        continue
+                    }
+                    incr swaps
+                    incr changed
+                    break
+                }
+            }
+        }
+        if {!$changed} break
+    }
+    return $swaps
+}
+
+# Every instance's master before the swaps, to check them afterwards and to list them.
+proc vt_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $masters
+}
+
+# The swaps as "instance master" lines; anything other than a flavour change is an error.
+proc vt_write_swaps {before file} {
+    set out [open $file w]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} { close $out; error "eco: $name is new; a flavour swap adds no cell" }
+        lassign [dict get $before $name] master location orient
+        set now [[$inst getMaster] getName]
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { close $out; error "eco: $name moved" }
+        if {$now eq $master} continue
+        lassign [vt_flavour $master] base_before
+        lassign [vt_flavour $now] base_now
+        if {$base_before eq "" || $base_before ne $base_now} { close $out; error "eco: $name changed from $master to $now, not a flavour swap" }
+        puts $out "$name $now"
+        incr count
+    }
+    if {[dict size $before] != [llength [[ord::get_db_block] getInsts]]} { close $out; error "eco: the number of cells changed" }
+    close $out
+    return $count
+}
