@@ -114,21 +114,24 @@ proc balance_clock_branches {buffer_master} {
         set buffers [expr {int(round(($target - $mean) / $step))}]
         if {abs($target - $mean) < 0.75 * $step || $buffers == 0} continue
         if {$buffers > 0} {
-            # an early branch: buffers between its gate and the gate's loads
+            # An early branch: buffers ahead of its gate's clock input. Placed there rather
+            # than after the gate, they also give the gate's enable the same time (in run 7's
+            # first tree the cloned SRAM port gates, with five buffers after them, missed
+            # their enable check by 30.9 ps).
             if {$gate eq "root"} continue
             set inst [$block findInst $gate]
-            set output [$inst findITerm GCLK]
+            set input [$inst findITerm CLK]
             lassign [$inst getLocation] x y
             for {set i 0} {$i < $buffers} {incr i} {
                 incr ::balance_count
-                set net [$output getNet]
+                set net [$input getNet]
                 set buffer [odb::dbInst_create $block $master balancebuf_$::balance_count]
                 set new [odb::dbNet_create $block balancenet_$::balance_count]
                 $new setSigType CLOCK
-                $output disconnect
-                $output connect $new
-                [$buffer findITerm A] connect $new
-                [$buffer findITerm Y] connect $net
+                $input disconnect
+                $input connect $new
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $new
                 $buffer setLocation $x $y
                 $buffer setPlacementStatus PLACED
                 incr moves
