@@ -5,7 +5,7 @@ Design review
 The plan was reviewed twice from the requirements and the plan alone. Each row
 gives the failing case, its severity, the fix taken into the specification and
 the test or run that covers it. Bench runs are named by their ``+test`` value
-(:doc:`verification`).
+(:doc:`verification`, Runs).
 
 First review
 ============
@@ -26,14 +26,16 @@ First review
      - high
      - Open, closed and active parameter sets; the active set and its clones
        are loaded at transform start and the bias is frozen at fill end.
-     - bench ``back_to_back``
+     - bench ``back_to_back``, ``workload``
    * - R2
      - The kit's SRAM model ORs a write into the old word, so a reused buffer
        reads back stale bits.
      - high
      - Own model of ``fakeram7_2048x39`` with overwrite semantics and the
        LEF's pins, named as the macro's model in ``signoff/ucix.toml``.
-     - ring unit bench (pattern and complement); every bench run reuses buffers
+     - SRAM unit bench (``tb/unit/sram/run.sh``), a pattern and its
+       complement at one address, run on the own model and on the kit's,
+       where it must fail; every bench run reuses buffers
    * - R3
      - Job-table bank swap invisible to the ring: overwrite of a bank still
        read, two commits in one slot, ring reset after an odd number of
@@ -56,15 +58,19 @@ First review
      - high
      - Every gate's enable includes its domain's reset; the valid registers
        run on the free clock.
-     - four-state netlist simulation with closed latches, not run yet (first
-       full pass); four-state RTL runs of the front and ring units
+     - four-state netlist simulation with closed latches
+       (``scripts/four_state.py``), passed on the final netlists of runs 5
+       and 6; no four-state run of the RTL is kept
    * - R6
      - Turned SRAMs' M4 pins and supply stripes are hard to reach.
      - medium
      - A macro grid per SRAM with stacked vias; via count in the floorplan
-       check.
+       check. Each pin is routed to a temporary terminal that a drawn stub
+       replaces (:doc:`specification`, Floorplan).
      - routing trial of one turned SRAM, R90 and R270, zero markers
-       (``runs/sram_trial.rst``); via count in ``scripts/check_floorplan.tcl``
+       (``runs/sram_trial.rst``); via count in ``scripts/check_floorplan.tcl``.
+       The pin access stubs leave 26 M4.W.5 markers in the sampled windows
+       of sign-off's DRC in run 6, which is open.
    * - R7
      - pi/2-BPSK decided without derotation reads the signal as error and
        shrinks the weight.
@@ -82,16 +88,17 @@ First review
      - medium
      - One flow SDC with ``scan_en`` and ``test_mode`` free; chains stitched
        before the clock tree with a lockup latch at each clock change.
-     - sign-off in ``shift`` mode and the scan shift simulation, not run yet
-       (first full pass); the chains and lockup latch are in
-       ``build/flow/scan_chains.rpt`` of every placement run
+     - sign-off in ``shift`` mode, met in run 6; the scan shift simulation
+       (``scripts/scan_shift.py``), all eight chains flushed on the final
+       netlist of run 6; chain structure and lockup latch in the floorplan
+       check of the globally placed block, in CI
    * - R10
      - In-place ordering puts paired reads on one SRAM.
      - low
      - Stockham order, odd radices first; lane 1 writes one cycle late on a
        conflicting pair, followed by one bubble.
      - ``model/check_schedule.py`` over every size and pass at one and two
-       lanes, in CI
+       lanes, in CI (``make vectors-check``)
 
 Second review
 =============
@@ -126,8 +133,12 @@ Second review
      - Commits cross as ordinary writes to a core register. The core
        synchronizes ``ring_rst_n`` itself and takes no transfer while it sees
        that reset, so the request register that the ring reset clears is never
-       read as a write.
-     - bench ``ring_reset``, ring unit bench
+       read as a write. The ring unit bench showed that a ring reset of one or
+       two ring cycles ends in the core before the node clears its request,
+       so the core now also waits until it has seen the request low (commit
+       ``900df45``).
+     - bench ``ring_reset``; ring unit bench (``make ring-bench``), crossing
+       rule 5, which failed on the frozen RTL and passes since ``900df45``
    * - 4
      - The output does not say which carrier or symbol a beat belongs to, so
        a drop shifts the decoder's placement.
@@ -140,4 +151,4 @@ Second review
      - medium
      - Two plain flops follow every reset synchronizer; all resets and gate
        enables come from the last one.
-     - ring unit bench; ``core_reset``, ``ring_reset``
+     - ring unit bench; bench ``core_reset``, ``ring_reset``

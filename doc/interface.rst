@@ -406,7 +406,9 @@ Resets seen at the ports
        next idle cycle, so no partial frame is forwarded. The refused-write
        count is cleared. The core takes no write from the ring node from
        two core cycles after ``ring_rst_n`` falls to four core cycles after
-       it rises. A write that reaches the core in that time is lost, although
+       it rises, and in any case until it has seen the node clear its
+       request, which the node does on the third ``ring_clk`` edge after the
+       pin falls. A write that reaches the core in that time is lost, although
        the node can still have answered it with 0x00, because the node runs on
        for two ring cycles after the pin falls. The job table, the bank
        pointers and the core's traffic are not affected. The node re-reads
@@ -423,5 +425,5 @@ asserted together. ``rst_n`` must be low across at least one rising edge of
 ``clk``. A shorter pulse that falls and rises between two edges gives a core
 reset of only two cycles, which leaves flags of the demapper's output
 pipeline set, and the next symbol's first estimator sample is then missed
-(a bench trial, described in the verification document). ``ring_rst_n`` needs
-no length beyond the four edges of its domain.
+(a bench trial, described in :doc:`verification`, Mutants). ``ring_rst_n``
+needs no length beyond the four edges of its domain.

@@ -50,11 +50,12 @@ A reset in the middle of a run falls and rises between edges. From the
 cycle sampled on the third edge after the fall, while the domain is in reset,
 the bench drives junk that must be ignored: random beats with a header every
 seventh cycle on ``s_axis``, or a continuous stream of commit frames on the
-ring. On ``s_axis`` the last junk is a header sampled on the fourth edge after the
-pin rises. On the ring the fourth edge samples an idle cycle, because the ring
-node drops bytes that arrive in reset up to the next idle cycle. The next item of the stimulus is sampled on the
-fifth edge, the first cycle after the reset ends. The bench asserts a ring
-reset only while the ring is idle.
+ring. On ``s_axis`` the last junk is a header sampled on the fourth edge
+after the pin rises. On the ring the fourth edge samples an idle cycle,
+because the ring node drops bytes that arrive in reset up to the next idle
+cycle. The next item of the stimulus is sampled on the fifth edge, the first
+cycle after the reset ends. The bench asserts a ring reset only while the
+ring is idle.
 
 Checks
 ======
@@ -125,6 +126,9 @@ the last subcarrier to the last beat and ``L(N)`` from ``symbols.hex``.
 The runs ``sizes`` and ``bound3240`` measure both latencies on the sizes of
 the table below, which together use radices 2, 3, 4 and 5 and every
 modulation. The figures were measured on the frozen RTL (commit ``c11e50e``).
+Run 6's sign-off, on the RTL of commit ``900df45``, recorded the same
+13,116 cycles at 3,240 points and 12 cycles for the equalizer
+(``runs/signoff.csv``).
 
 .. list-table:: Measured latencies in ``clk`` cycles
    :header-rows: 1
@@ -222,20 +226,22 @@ Runs
        from three job-table configurations. Together they use radices 2, 3, 4
        and 5, pi/2-BPSK to 256-QAM and every tag. Random idle cycles inside
        two symbols and random reserved header bits in one.
-     - Requirements 1, 2 and 4. Both latencies on six sizes using every radix.
+     - Function, bit-exact formats and fixed latency. Both latencies on six
+       sizes using every radix.
    * - ``modulations``
      - Seven symbols of 96 to 240 points: pi/2-BPSK at 20, 25 and 4 dB, QPSK,
        16-QAM, 64-QAM and 256-QAM. Every symbol carries HARQ-ACK or CSI, so
        the weighted LLRs check the estimator's weight.
-     - Requirement 1, every modulation. R7 (pi/2-BPSK at 20 dB).
+     - Function, every modulation. R7 (pi/2-BPSK at 20 dB).
    * - ``bound3240``
      - One 3,240-point 256-QAM symbol.
-     - Requirement 3, the 16,000-cycle bound.
+     - The 16,000-cycle bound at two lanes.
    * - ``workload``
      - Six 3,240-point symbols, alternating between a 256-QAM and a 64-QAM
        carrier, each last subcarrier exactly ``L(3240)`` after the one
        before. Gives the three figures and the activity for power.
-     - Requirements 3 and 4. R1 (3,240 after 3,240 at minimum spacing).
+     - The 16,000-cycle bound and the fixed latency at the minimum spacing.
+       R1 (3,240 after 3,240 at minimum spacing).
    * - ``back_to_back``
      - A 12-point QPSK symbol and, in the next cycle, the header of a
        3,240-point 256-QAM symbol of the other carrier. Then a 12-point
@@ -289,7 +295,7 @@ Runs
        in that symbol, after eleven data symbols. At 6 dB about half of the
        weighted LLRs lie below saturation, and the weight (182) is large
        enough to change with the error of the 48 derotated odd samples.
-     - R8. Requirement 1, the three UCI types. The top fields of the UCI
+     - R8. The three UCI types. The top fields of the UCI
        sizes, and the count rule above 65,535 bits at 64-QAM.
 
 Scenario values that follow ``L(N)``
@@ -314,8 +320,8 @@ it, sign-off reports 28 of 30 (three others proved equivalent) and 16 of 20,
 with six survivors. These are listed below as weaknesses of the bench, each
 with the reason why it changes no output that the bench can provoke. The
 reasons come from reading the RTL and are not proofs. The numbers are those of
-the default draw in the run after the change. A number can shift by one when
-a proof replaces a mutant drawn before it.
+the default draw in the sign-off run at commit ``5b0d57b``, after the change.
+A number can shift by one when a proof replaces a mutant drawn before it.
 
 Each mutant was also rebuilt by hand in a copy of the RTL outside the
 repository and run through all ten runs. The copy of mutant 95 fails
@@ -406,9 +412,10 @@ copy of the bench that makes such a pulse, on a 300-point 256-QAM symbol cut
 after 68 of its 150 beats and then a 24-point 16-QAM symbol. The RTL as it
 stands failed on the weighted LLRs of the second symbol, and the copy with
 mutant 10 passed. With ``rst_n`` low across one rising edge, which gives
-three cycles of ``rst``, both passed. The bench always holds ``rst_n`` low
-across at least one edge, and the interface documents state no minimum pulse
-width, so this case is not tested.
+three cycles of ``rst``, both passed. The interface therefore requires
+``rst_n`` low across at least one rising edge of ``clk`` (:doc:`interface`,
+Resets seen at the ports). The bench always holds it so, and the shorter
+pulse is not tested.
 
 Clock-domain crossings
 ======================
@@ -486,8 +493,9 @@ in which the node returns its request to 0 and the core clears its
 acknowledge.
 
 Each rule was seen to fail on a copy of the RTL with one deliberate fault,
-built outside the repository with the unit bench of this commit and run
-with the default clocks. Every copy ended with ``BENCH FAIL``.
+built outside the repository with the unit bench as committed at
+``430a297`` and run with the default clocks. Every copy ended with
+``BENCH FAIL``.
 
 .. list-table:: Crossing rules on broken copies
    :header-rows: 1
@@ -546,8 +554,10 @@ One case was found by reading the RTL and is not tested. A core reset
 0 and back faster than the ring node samples it, so ``status_word`` could load
 again while ``u_ring.view`` loads it. The unit bench has core reset pulses
 shorter than a clock period, and rule 7 held in them, but no rule checks that
-the word stays stable until the node has loaded it. The interface documents
-state no minimum reset pulse width.
+the word stays stable until the node has loaded it. The interface asks only
+that ``rst_n`` be low across one rising edge of ``clk`` (:doc:`interface`,
+Resets seen at the ports), which allows pulses shorter than three ring
+cycles.
 
 Test ports
 ==========
@@ -571,9 +581,9 @@ That was read in its source and is not asserted. That the tester changes
 the test inputs at most once per 10 ns, and holds ``scan_en`` and
 ``test_mode`` low in functional operation, is an assumption about the
 environment, which no simulation of the block can check. The shift mode
-itself is timed at 10 ns by sign-off.
+itself is timed at 10 ns by sign-off, and met in run 6.
 
-Two copies made outside the repository fail the new checks in ``sizes`` and
+Two copies made outside the repository fail these checks in ``sizes`` and
 ``ring_reset``: a bench that sets ``scan_in`` to 0x5A after 3,000 cycles
 (``test inputs changed in a functional run``), and an RTL that drives
 ``scan_out`` from ``m_axis_tvalid`` (``scan_out ff while scan_en is low``).
@@ -630,10 +640,19 @@ On the final database of run 5 (``make own-checks-bad`` at commit
    clones_slack: failed on a bad input, as it must (check_clones: 48 registers, 2 clones, FAIL)
    clones_short: failed on a bad input, as it must (check_clones: 1 registers, None clones, FAIL)
 
+``tests/own_checks/bad_inputs.sh`` now also gives the ECO stage's flavour
+swaps three bad inputs, each of which must stop the stage: a swap to a cell
+of another size and an unparsed line for ``flow/eco_apply.tcl``, and a change
+to another cell rather than another flavour for the swap list of
+``flow/eco_vt.tcl`` (``tests/own_checks/eco_flavour_bad.tcl``). They came
+after run 5, and the output above does not include them.
+
 Status
 ======
 
-All ten runs pass on the RTL. Their figures and the mutant and coverage
-results are in ``runs/signoff.csv`` and the README, with the run that made
-each. The ring unit bench passes on the RTL of commit ``900df45`` and runs in
-CI (``make ring-bench``).
+All ten runs passed on the RTL in run 6's sign-off, whose figures are in
+``runs/signoff.csv``. The mutant and coverage results are in the README,
+with the run or commit that made each. In run 6 the own checks passed except the
+clone check, which failed on one clone at -3.7 ps setup (listed in
+``signoff/pending``). The ring unit bench passes on the RTL of commit
+``900df45`` and runs in CI (``make ring-bench``).
