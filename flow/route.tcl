@@ -27,7 +27,7 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 # it learns of every new net.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_HOLD_SETUP_MARGIN)
 
 # hold leftovers
 # repair_timing can leave a few hold endpoints short (RSZ-0064), so each gets a chain of

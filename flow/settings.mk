@@ -85,8 +85,12 @@ CLONE_INVERTER = INVx2_ASAP7_75t_R
 ROUTE_THREADS = 12
 ROUTE_LAYER_ADJUSTMENT = 0.25
 ROUTE_SETUP_MARGIN = 5
-# Run 5 lost 18 ps of hold at FF between the global-route estimate and extraction.
-ROUTE_HOLD_MARGIN = 20
+# The tree stage repairs hold to 15 ps on the same placement parasitics; the route stage's
+# repair only restores what setup repair took. With 20 ps and 25 ps of setup kept, run 7's
+# second route stage buffered 5,702 endpoints, 16 buffers on one equalizer path, and setup
+# at global route fell from +5.0 to -91.1 ps.
+ROUTE_HOLD_MARGIN = 15
+ROUTE_HOLD_SETUP_MARGIN = 50
 HOLD_BUFFER = BUFx2_ASAP7_75t_R
 HOLD_BUFFER_DELAY = 10
 ROUTE_HOLD_LEFTOVER = 5
