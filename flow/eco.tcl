@@ -67,13 +67,10 @@ if {$::env(ECO_VT_SWAP) && ($setup_short || $hold_short)} {
     # router is in incremental mode (signal 11 in GlobalRouter::addDirtyNet). This session's
     # routing is never written, so the mode is not ended.
     global_route -start_incremental
-    if {$setup_short} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
-            -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-    }
+    set setup_swaps [expr {$setup_short ? [vt_repair_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 4] : 0}]
     set hold_swaps [vt_repair_hold $::env(ECO_SETUP_MARGIN) 5]
     set swaps [vt_write_swaps $masters_before $build/eco_swaps.txt]
-    puts $report "eco: $swaps flavour swaps, $hold_swaps of them for hold; no cell added or moved"
+    puts $report "eco: $swaps cells swapped, $setup_swaps swaps for setup and $hold_swaps for hold; no cell added or moved"
     report_figures $report "after the swaps, same parasitics" [timing_figures]
     report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build/eco_paths_after.rpt
     report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $build/eco_paths_after.rpt

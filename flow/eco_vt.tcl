@@ -24,7 +24,7 @@ proc vt_swap_to {inst vt} {
     set master [[ord::get_db] findMaster $base$vt]
     if {$master eq "NULL"} { return 0 }
     set name [string map {\\ {}} [$inst getName]]
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$base$vt] 0]
+    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$base$vt] 0]
     return 1
 }
 
@@ -62,16 +62,18 @@ proc vt_repair_hold {setup_margin max_rounds} {
                 lappend endpoints [get_full_name [get_property $path endpoint]]
             }
             foreach endpoint $endpoints {
-                foreach item [vt_hold_cells [get_pins $endpoint] $scene] {
+                set target [sta::find_pin $endpoint]
+                if {$target eq "NULL" || $target eq ""} continue
+                foreach item [vt_hold_cells $target $scene] {
                     lassign $item cell_name pin_name
-                    set inst [sta::sta_to_db_inst [get_cells $cell_name]]
+                    set inst [sta::sta_to_db_inst [sta::find_instance $cell_name]]
                     set flavour [vt_flavour [[$inst getMaster] getName]]
                     if {![llength $flavour]} continue
                     set vt [lindex $flavour 1]
                     set index [lsearch -exact $::vt_order $vt]
                     if {$index == [llength $::vt_order] - 1} continue
                     if {![vt_swap_to $inst [lindex $::vt_order [expr {$index + 1}]]]} continue
-                    if {[vt_worst_setup_through [get_pins $pin_name]] < $setup_margin} {
+                    if {[vt_worst_setup_through [sta::find_pin $pin_name]] < $setup_margin} {
                         vt_swap_to $inst $vt
                         continue
                     }
@@ -79,6 +81,66 @@ proc vt_repair_hold {setup_margin max_rounds} {
                     incr changed
                     break
                 }
+            }
+        }
+        if {!$changed} break
+    }
+    return $swaps
+}
+
+# Setup: for each failing endpoint, take the cells of its worst setup path and move each to
+# the next faster flavour, keeping a swap only where the hold slack through the cell stays
+# above the margin at both corners. repair_timing's own move does not look at hold, and on
+# run 7 the worst setup paths carry hold buffers that other endpoints need.
+proc vt_path_cells {endpoint scene delay} {
+    set paths [find_timing_paths -to $endpoint -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { return {} }
+    set cells {}
+    foreach point [get_property [lindex $paths 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(SDF|DFF|DLL|ICG|TIE|fakeram)} [get_property $cell ref_name]]} continue
+        lappend cells [list [get_full_name $cell] [get_full_name $pin]]
+    }
+    return $cells
+}
+
+proc vt_worst_hold_through {pin} {
+    set worst 1e9
+    foreach scene {fast slow} {
+        set paths [find_timing_paths -through $pin -scenes $scene -path_delay min -group_path_count 1]
+        if {[llength $paths]} { set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}] }
+    }
+    return $worst
+}
+
+proc vt_repair_setup {setup_margin hold_margin max_rounds} {
+    set swaps 0
+    for {set round 0} {$round < $max_rounds} {incr round} {
+        set changed 0
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+            lappend endpoints [get_full_name [get_property $path endpoint]]
+        }
+        foreach endpoint $endpoints {
+            set target [sta::find_pin $endpoint]
+            if {$target eq "NULL" || $target eq ""} continue
+            foreach item [vt_path_cells $target slow max] {
+                lassign $item cell_name pin_name
+                set inst [sta::sta_to_db_inst [sta::find_instance $cell_name]]
+                set flavour [vt_flavour [[$inst getMaster] getName]]
+                if {![llength $flavour]} continue
+                set vt [lindex $flavour 1]
+                set index [lsearch -exact $::vt_order $vt]
+                if {$index == 0} continue
+                if {![vt_swap_to $inst [lindex $::vt_order [expr {$index - 1}]]]} continue
+                if {[vt_worst_hold_through [sta::find_pin $pin_name]] < $hold_margin} {
+                    vt_swap_to $inst $vt
+                    continue
+                }
+                incr swaps
+                incr changed
             }
         }
         if {!$changed} break
