@@ -9,8 +9,8 @@ set swaps 0
 if {[file exists $file]} {
     set in [open $file]
     while {[gets $in line] >= 0} {
-        if {[llength $line] != 2} { error "eco: unparsed line in $file: $line" }
-        lassign $line name master_name
+        # names keep their backslashes, so the line is split as text, not read as a list
+        if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} { error "eco: unparsed line in $file: $line" }
         set inst [$block findInst $name]
         set master [$db findMaster $master_name]
         if {$inst eq "NULL" || $master eq "NULL"} { error "eco: $name or $master_name not found" }
