@@ -219,8 +219,35 @@ pass on run 7 stopped in ``eco_apply.tcl``, which read each line as a Tcl
 list and so lost the backslashes of an escaped name. The line is now split
 as text.
 
-The hold misses left are the stream inputs (``s_axis_tdata[17]`` into
-``u_front.lookup_bank``, -6.7 ps at FF). Their path holds the port buffer
-and one hold buffer, and no flavour swap gains enough. A larger hold margin
+The hold misses left are the stream inputs: ``s_axis_tvalid`` into
+``u_front.port_valid`` at -6.7 ps at FF and ``s_axis_tdata[17]`` into
+``u_front.lookup_bank`` at -0.1 ps. Their paths hold the port buffer and a
+hold buffer or two, and no flavour swap gains enough. A larger hold margin
 for the input ports in the flow's constraints, so that their delay is
 placed at the ports before routing, is the next step.
+
+Final stage
+===========
+
+The final stage drew 806,588 wire segments and 177,582 router patches from
+the database into the GDS. It placed 117,506 cells (SLVT 22.9%) and 841,816
+fill cells, and its own report repeats the ECO's slack. Two pins remain over
+the slew limit at SS in the flow's extraction, both on one net: an ``INVx1``
+that drives ``est_data0[8]`` 69 um to a single ``NAND2x1`` (run 6 missed on
+``est_data0[5]``, the same kind of net, at 330.7 ps). Repair at the 35%
+margin did not reach it, so its estimate must have been under 208 ps.
+
+.. code-block:: text
+
+   max slew
+   _107264_/B                            320.00  325.14   -5.14 (VIOLATED)
+   _166188_/Y                            320.00  322.52   -2.52 (VIOLATED)
+
+The own checks pass on the final database: all eight chains flush, the
+four-state simulation passes, SLVT is 22.9% against 32%, the clone report
+has no negative slack, and the floorplan check passes.
+
+Sign-off
+========
+
+SIGNOFF_SECTION
