@@ -161,6 +161,30 @@ typical-only model and are estimates.
      - 0
      - 0 router violations; 26 M4.W.5 in sign-off's deck
      - 119,590 cells, 14,717 of cells
+   * - :doc:`run7`, first tree
+     - clock tree, route stage stopped in hold repair
+     - -30.9 at the tree, -30.9 at global route
+     - -46.1 at the tree
+     - -22.2 at FF at the tree
+     - 0
+     - not reached
+     - 114,096 cells at the tree
+   * - :doc:`run7`, route stage with 20 ps hold margin
+     - global route, stopped
+     - -91.1 at global route
+     - -1,123.3 at global route
+     - 9.8 at FF at global route
+     - 0
+     - not reached
+     - not recorded
+   * - :doc:`run7`
+     - GDS, flavour ECO and sign-off
+     - +6.4 at SS, sign-off
+     - 0
+     - +0.5 at FF, +23.9 at SS, sign-off
+     - 0
+     - 0 router violations; 26 M4.W.5 in sign-off's deck
+     - 117,506 cells, 14,580 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

@@ -5,8 +5,8 @@ Clock balance and flavour ECO (run 7)
 Run 7 takes the fixes of run 6's sign-off misses through the whole flow. It
 ran by ``make`` in an empty ``build/``, stage by stage: synthesis to global
 placement at ``ad63005`` (whose inputs are unchanged since), placement at
-``7e0cba0``, the clock tree at ``36d819f`` and the later stages at
-COMMIT_LATE. Placement and the clock tree use 4 threads and the router 12.
+``7e0cba0``, the clock tree at ``36d819f``, the route stage at ``7a43993``
+and the ECO and final stages at ``43665ad``. Placement and the clock tree use 4 threads and the router 12.
 Slack is at SS for setup and FF for hold unless the row says otherwise.
 
 What changed
@@ -250,4 +250,43 @@ has no negative slack, and the floorplan check passes.
 Sign-off
 ========
 
-SIGNOFF_SECTION
+``make signoff-record`` ran on the final database, started on the tree of
+``43665ad``, in 61 minutes, and wrote ``runs/signoff.csv``. An attempt to add
+``--release`` to the same run stopped at once, because the command compares a
+release's figures with the record and wants the record written in a run of
+its own.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ucix (not signed off): 24 passed; failed: slack, clocks; open: drc, electrical
+   FAIL  slack   fail pending/*: nothing fails under the pending row ucix:slack: remove the row
+   FAIL  clocks  fail pending/*: nothing fails under the pending row ucix:clocks: remove the row
+   OPEN  electrical  fail slew/func/SS: 2 pins over; worst _107264_/B 0.3251 ns (at most 0.32)
+   OPEN  drc     fail rule/M4.W.5: 26 of 'Min. horizontal width of M4 : 44nm'
+
+Slack and clocks passed every item. They failed only on their run 6 pending
+rows, which are now removed, as is the clone check's row.
+
+.. list-table:: Sign-off slack of run 7 in ps (func)
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS
+     - +6.4
+     - +23.9
+   * - TT
+     - +221.7
+     - +14.4
+   * - FF
+     - +337.6
+     - +0.5
+
+Shift mode met setup and hold at every corner. Clock-pin slew at TT is at most
+43.3 ps (run 6: 99.6 ps). IR drop is 1.83% on VDD and 1.35% on VSS at 75.0 mW
+of the workload at TT.
+
+The release run (``signoff run signoff/ucix.toml --release``) started after
+the record run on the same database. Its verdict is not part of this record
+yet.

@@ -3,16 +3,16 @@ ucix,bench_cycles,83991
 ucix,bench_equalizer_latency_cycles,12
 ucix,bench_latency_3240_cycles,13116
 ucix,bench_symbol_interval_cycles,13116
-ucix,cell_area_um2,14716.8
+ucix,cell_area_um2,14579.7
 ucix,core_area_um2,63040.7
 ucix,die_area_um2,65792.2
 ucix,excepted_endpoints,780
 ucix,exceptions,16
-ucix,hold_slack_ns,-0.015224
+ucix,hold_slack_ns,0.000539
 ucix,max_delays_ns,0.889
 ucix,period_ns,0.889
-ucix,power_mw,74.7524
-ucix,setup_slack_ns,-0.039177
+ucix,power_mw,74.9641
+ucix,setup_slack_ns,0.006411
 ucix,synth_cells,102468
 ucix,timed_endpoints,19534
-ucix,wire_length_um,611095
+ucix,wire_length_um,610438

@@ -9,108 +9,109 @@ error power, and sends 8-bit max-log LLRs with HARQ-ACK, CSI and data tags. It
 is one flat ASAP7 block clocked at 1.125 GHz with six `fakeram7_2048x39`
 SRAMs, implemented with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![layout of run 6: cells shaded by unit, the six SRAMs outlined and named, pins; supply grid left out](runs/layout.png)
+![layout of run 7: cells shaded by unit, the six SRAMs outlined and named, pins; supply grid left out](runs/layout.png)
 
 The block is about twice the size first planned: about 100,000 synthesized
-and 120,000 placed cells (run 6) against an estimate of 55,000. Two transform lanes
-are needed for the 16,000-cycle bound, and the lanes, the demapper and the
-equalizer each came out at about twice their estimates (the specification's
-Size section, `runs/lanes.rst`, `runs/synth_area.rst`).
+and 117,500 placed cells (run 7) against an estimate of 55,000. Two
+transform lanes are needed for the 16,000-cycle bound, and the lanes, the
+demapper and the equalizer each came out at about twice their estimates (the
+specification's Size section, `runs/lanes.rst`, `runs/synth_area.rst`).
+
+## Release 1.0
+
+Release 1.0 is the database of run 7, whose final stage ran on 2026-12-21.
+It is **not signed off**: its sign-off run ended in SIGNOFF FAIL, with DRC and
+slew open. `signoff run signoff/ucix.toml --release` was started on the same
+database after the record run and had not finished when this was written;
+its verdict will be added to `runs/run7.rst`. The hand-off folder
+(`make handoff HANDOFF_RUN=7`, manifest at commit `43665ad`) holds its
+GDS, LEF abstract, netlists, SPEF, Liberty at SS and FF, the SDC of each mode
+and the clock report, with a manifest. `doc/integration.rst` gives chip
+integration the block's figures from the same database.
 
 ## Targets and results
 
-Figures come from run 6 (`runs/run6.rst`): the flow from synthesis at commit
-`900df45` with the route stage finished at `d30782a` (RTL of `900df45`), and
-`make signoff-record` on its database, started on the tree of commit
-`183bf4e` and recorded in `runs/signoff.csv`. Slack is sign-off's, on extracted parasitics with 5%
-derates and 27 ps of setup uncertainty. The SRAM has only a typical timing
-view and no power model, so slack, power and IR drop through it are
-estimates.
+Figures come from run 7 (`runs/run7.rst`). Its flow ran by make in an empty
+`build/` from synthesis, stage by stage, with every stage's scripts and
+settings committed before it ran; the last stages ran at commit `43665ad`.
+Sign-off is `make signoff-record` on that database, started on the tree of
+commit `43665ad` and recorded in `runs/signoff.csv`. The sign-off command does
+not take `--record` and `--release` in one run, so the release run follows. Slack is
+sign-off's, on extracted parasitics with 5% derates and 27 ps of setup
+uncertainty. The SRAM has only a typical timing view and no power model, so
+slack, power and IR drop through it are estimates.
 
-| target | specification | measured, run 6 | source |
+| target | specification | measured, run 7 | source |
 |---|---|---|---|
 | latency, 3,240 points, last subcarrier to last LLR | at most 16,000 cycles | 13,116 | bench `bound3240`, `workload` |
 | equalizer, port register to buffer write | at most 13 cycles | 12 in every size | bench (`doc/verification.rst`) |
 | symbol interval at the minimum spacing | at most 20,089 cycles | 13,116 | bench `workload` |
-| core clock, setup at SS | 889 ps | -39.2 ps, 58 of 9,564 endpoints (func); shift met | sign-off `slack` |
-| hold | met | func -15.2 ps at SS, -11.8 ps at FF, 7 endpoints (`s_axis_tdata` into the front end); shift met | sign-off `slack` |
-| synthesized cells | at most 162,000 (1.5 x the locked 108,000) | 100,230 without buffers and ties (102,468 in all) | sign-off `size` |
-| placed cells | about 110,000 (measured plan) | 119,590 (9,037 hold buffers) | `final.rpt` |
+| core clock, setup at SS | 889 ps | +6.4 ps (func); shift met | sign-off `slack` |
+| hold | met | +0.5 ps at FF, +14.4 ps at TT, +23.9 ps at SS (func); shift met | sign-off `slack` |
+| synthesized cells | at most 162,000 (1.5 x the locked 108,000) | 100,232 without buffers and ties (102,468 in all) | sign-off `size` |
+| placed cells | about 110,000 (measured plan) | 117,506 | `final.rpt`, sign-off `placement` |
 | die area | at most 65,800 um2 | 65,792 um2 (513.0 x 128.25 um) | `floorplan.rpt`, sign-off `goals` |
-| SLVT share | at most 32% | 21.7% | `make vt-share` |
-| utilization | 53% | 52.9% at the floorplan | `floorplan.rpt` |
-| scan | eight chains | eight chains of 1,153 to 1,156 flops, one lockup latch, all flushed | `make scan-shift` |
+| SLVT share | at most 32% | 22.9% | `make vt-share` |
+| utilization | 53% | 52.9% at the floorplan, 55.5% placed | `floorplan.rpt`, sign-off `placement` |
+| scan | eight chains | eight chains, one lockup latch, all flushed | `make scan-shift` |
 | routing | no overflow, no violation | 0 overflow, 0 router violations; sign-off's routing check passes | `route.log`, sign-off `routing` |
-| coverage | 90% of lines and branches | passed | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | passed (28 of 30, 16 of 20 at `5b0d57b`) | sign-off `mutants` |
-| power, func workload | none stated | 74.8 mW at TT | sign-off `power` |
-| static IR drop | within 3% a rail | VDD 1.83%, VSS 1.31%; the same with 4 mW for each SRAM | sign-off `ir`, and `--only power,ir` with `power.macro_mw` |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants` |
+| power, func workload | none stated | 75.0 mW at TT | sign-off `power` |
+| static IR drop | within 3% a rail | VDD 1.83%, VSS 1.35% | sign-off `ir` |
 | DRC | clean | only M4.W.5 at the SRAM access stubs (26 in 136 of 676 windows) | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | RTL against netlist, equivalence, gate simulation | pass | pass | sign-off `rtl`, `equiv`, `gatesim` |
-| crossings | every crossing listed | 3,052 crossings in five schemes, pass | sign-off `crossings` |
-| slew | at most 320 ps | 21 pins over at SS, worst 973.9 ps (a tie cell far from its load) | sign-off `electrical` |
-| clock-pin slew at TT | at most 60 ps | 99.6 ps on 1 of 9,253 pins (run 5: 42 pins) | sign-off `clocks` |
+| crossings | every crossing listed | 3,052 crossings, pass | sign-off `crossings` |
+| slew | at most 320 ps | 2 pins at 325.1 ps at SS, one net; TT and FF pass | sign-off `electrical` |
+| clock-pin slew at TT | at most 60 ps | 43.3 ps | sign-off `clocks` |
+| clones of the broadcast registers | no negative slack | pass | `make clone-check` |
 
 ## Status
 
-The block is not signed off: run 6's verdict is SIGNOFF FAIL with 24 checks
-passed, clocks and electrical failed, and DRC and slack open (run 5: 17
-passed). The own checks pass but for the clone check (one clone at -3.7 ps
-setup). Each of run 5's misses was traced to a cause
-and fixed in the flow, the constraints or the configuration.
+Run 7's sign-off (`make signoff-record`) ended in SIGNOFF FAIL with 24 checks
+passed (run 6: 24). Slack and clocks passed every item and failed only
+because their pending rows of run 6 were then stale; those rows are removed,
+so the open items are DRC and electrical. The own checks pass, the clone
+check too. The `--release` run of the same database is recorded in
+`runs/run7.rst`.
 
-- Constraints: the scan flops' Liberty keeps an unconditional setup and hold
-  check on D and on SI, so each mode now disables the checks of the input it
-  never selects. This removed run 5's -674.6 ps setup (`scan_in` timed into a
-  ring_clk flop) and the shift-mode hold misses; shift timing now passes.
-- Crossings and structure pass, with a `[[crossing]]` entry for every scheme
-  and the lockup latch listed.
-- RTL check: a Yosys step had moved the twiddle angle register behind a
-  table as unnamed flops; synthesis runs with `-nordff`, and rtl passes.
-- IR drop: the rails of the rows beside the SRAMs met no strap (26.5% and
-  43.6% in run 5); the grid now reaches them and M8 and M9 are wider
-  (`runs/grid_ir.rst`).
-- Routing and DRC: the ECO stage had extracted before writing its database,
-  which dropped every router patch; it now writes first. Only M4.W.5 at the
-  SRAM access stubs remains.
-- LVS: KLayout's DEF reader lost seven short M2 wires; the GDS now takes its
-  wires from the database (`scripts/def_to_gds.py`), and LVS is clean.
+Run 7 closed timing. After the tree the clock gates' branches are balanced
+(`flow/clock_balance.tcl`), the ungated registers lose a delay buffer and
+early branches get buffers ahead of their gate, so the branch means at SS lie
+within 593 to 632 ps but one, where run 6 spread over 588 to 671 ps. The
+route stage's hold repair still cost setup (-95.8 ps at global route), and the
+new ECO stage recovered it on the routed block by moving cells between
+threshold-voltage flavours, which needs no routing: setup went from -78.1 to
++6.4 ps in 266 swaps, each kept only where hold allowed it. Tie cells now sit
+at their loads, the slew margin is 35%, and the clock-pin slew fixes cleared
+`clocks`.
 
-Two faults were found and one was fixed. The ring unit bench's crossing rules
-showed that a ring reset of one or two ring cycles made the core apply the
-last ring write again; the job table now waits until it sees the ring node
-drop its request (commit `900df45`). A bench trial showed that a core reset
-pulse between two clock edges leaves demapper state set; the interface now
-requires `rst_n` low across at least one rising edge of `clk`.
+## Open items
 
-Open items, in `signoff/pending` with their figures:
+These are in `signoff/pending` with their figures.
 
-- Slack. After the tree the `clk` registers are clocked between 564 and
-  690 ps at SS, so hold repair puts buffer chains on late-launch paths, such
-  as the front end's `beat_gain` registers into the equalizer, and those
-  chains cost setup; part of the front end is also placed at the bottom of
-  the die, far from `s_axis`. The stream inputs still miss hold by up to
-  15.2 ps. The clone check fails on one clone at -3.7 ps setup for the same
-  reason. The ECO stage, which could repair the routed block, needs the
-  machine to itself (about 40 GB in its router, `runs/eco_attempt.rst`) and
-  is off. Balancing the tree's gated branches is the next work.
-- Slew: a tie cell placed far from its one load (973.9 ps), the first net
-  after the cloned SRAM port clock gates (384 ps) and repair clones at FF.
-- Clock-pin slew: one pin at 99.6 ps at TT.
-- DRC M4.W.5 at the SRAM access stubs: the deck wants M4 at least 44 nm wide,
-  while the router's rules reject a wider stub beside the SRAM's obstruction
-  and supply pins; three stub shapes were tried (`runs/run6.rst`).
+- Slew: 2 pins at 325.1 ps at SS, against 320 ps, on one net
+  (`est_data0[8]`, an `INVx1` driving 69 um). A faster flavour for that
+  driver, in the ECO stage, is the next step; it was not run.
+- DRC M4.W.5 at the SRAM access stubs: the deck wants M4 at least 44 nm
+  wide, while the router's rules reject a wider stub beside the SRAM's
+  obstruction and supply pins. Three stub shapes were tried (`runs/run6.rst`).
 
 Known weaknesses, not in the pending list because no check fails on them:
-six mutants survive that change no port by the arguments in
-`doc/verification.rst`; a core reset shorter than about three ring cycles
-may let the status word reload while the ring node loads it (found by
-reading, not tested). The integration notes (`doc/integration.rst`) still
-give run 5's figures. `make handoff HANDOFF_RUN=6` built the hand-off folder
-from run 6's database in the existing build (its manifest names commit
-`130c9dc`); it was not run from a clean checkout. `signoff run --release` was
-not run, and no release is named.
+
+- Six mutants survive that change no port, by the arguments in
+  `doc/verification.rst`.
+- A core reset shorter than about three ring cycles may let the status word
+  reload while the ring node loads it (found by reading, not tested).
+- The front-end unit bench (`tb/unit/front/`) has its vector generator but no
+  script that runs it, and the SRAM unit bench's failure on the kit's model is
+  seen only in its output, not checked by the script.
+- Run 7's route stage ran three times and the clock tree twice, in the same
+  build, as `runs/run7.rst` describes; the database comes from one make
+  invocation per stage, not from one uninterrupted `make signoff`.
+- `power.macro_mw` gave the same power and IR figures as without it in run 6;
+  whether the tool used it is not shown.
 
 CI (`bash .ci/run`) runs the vectors check, the ring unit bench, sign-off's
 lock, design, bench, coverage and mutants checks, the flow through global
