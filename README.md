@@ -112,6 +112,15 @@ Known weaknesses, not in the pending list because no check fails on them:
   invocation per stage, not from one uninterrupted `make signoff`.
 - `power.macro_mw` gave the same power and IR figures as without it in run 6;
   whether the tool used it is not shown.
+- For chain 6 the flow's `scan_chains.rpt` gives 1,154 flops where the
+  netlist check counts 1,156 (found while writing the integration notes, not
+  traced).
+- The IR feed points in `signoff/ucix.toml` lie 0.2 um off the M9 strap
+  centres of runs 6 and 7, still on the straps; the comment that they are
+  printed from the grid no longer holds.
+- The flow's own extracted report of run 7 shows two stream-input hold misses
+  at FF (-6.7 ps on `s_axis_tvalid`) that sign-off does not find; the
+  difference is not traced.
 
 CI (`bash .ci/run`) runs the vectors check, the ring unit bench, sign-off's
 lock, design, bench, coverage and mutants checks, the flow through global
