@@ -287,6 +287,12 @@ Shift mode met setup and hold at every corner. Clock-pin slew at TT is at most
 43.3 ps (run 6: 99.6 ps). IR drop is 1.83% on VDD and 1.35% on VSS at 75.0 mW
 of the workload at TT.
 
-The release run (``signoff run signoff/ucix.toml --release``) started after
-the record run on the same database. Its verdict is not part of this record
-yet.
+The release run (``signoff run signoff/ucix.toml --release``) followed on
+the same database, with the pending rows of slack, clocks and the clone check
+removed, in 56 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ucix (not signed off): 27 passed; failed: drc, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release counts the open DRC and electrical items as failures.

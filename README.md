@@ -20,10 +20,10 @@ specification's Size section, `runs/lanes.rst`, `runs/synth_area.rst`).
 ## Release 1.0
 
 Release 1.0 is the database of run 7, whose final stage ran on 2026-12-21.
-It is **not signed off**: its sign-off run ended in SIGNOFF FAIL, with DRC and
-slew open. `signoff run signoff/ucix.toml --release` was started on the same
-database after the record run and had not finished when this was written;
-its verdict will be added to `runs/run7.rst`. The hand-off folder
+It is **not signed off**. `signoff run signoff/ucix.toml --release` on it gave
+SIGNOFF FAIL with 27 checks passed and two failed: DRC (M4.W.5 at the SRAM
+access stubs) and electrical (slew on one net, 325.1 ps against 320 ps).
+Every timing, clock, power, IR, LVS, routing and logic check passed. The hand-off folder
 (`make handoff HANDOFF_RUN=7`, manifest at commit `43665ad`) holds its
 GDS, LEF abstract, netlists, SPEF, Liberty at SS and FF, the SDC of each mode
 and the clock report, with a manifest. `doc/integration.rst` gives chip
@@ -73,8 +73,8 @@ Run 7's sign-off (`make signoff-record`) ended in SIGNOFF FAIL with 24 checks
 passed (run 6: 24). Slack and clocks passed every item and failed only
 because their pending rows of run 6 were then stale; those rows are removed,
 so the open items are DRC and electrical. The own checks pass, the clone
-check too. The `--release` run of the same database is recorded in
-`runs/run7.rst`.
+check too. The `--release` run of the same database, which counts open items
+as failures, gave SIGNOFF FAIL with 27 passed and DRC and electrical failed.
 
 Run 7 closed timing. After the tree the clock gates' branches are balanced
 (`flow/clock_balance.tcl`), the ungated registers lose a delay buffer and
