@@ -60,8 +60,11 @@ report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -
 # flavour swaps
 # Swaps between threshold-voltage flavours need no routing (flow/eco_vt.tcl); the list is
 # applied to the database by flow/eco_apply.tcl.
-if {$::env(ECO_VT_SWAP) && ($setup_short || $hold_short)} {
-    source flow/eco_vt.tcl
+source flow/eco_vt.tcl
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set slew_pins [llength [vt_slew_pins $slew_limit]]
+puts $report [format "routed: %d pins over %.0f ps of slew at the slow corner" $slew_pins $slew_limit]
+if {$::env(ECO_VT_SWAP) && ($setup_short || $hold_short || $slew_pins)} {
     set masters_before [vt_masters]
     # Any change of a cell makes the global router mark its nets, which crashes unless the
     # router is in incremental mode (signal 11 in GlobalRouter::addDirtyNet). This session's
@@ -69,8 +72,11 @@ if {$::env(ECO_VT_SWAP) && ($setup_short || $hold_short)} {
     global_route -start_incremental
     set setup_swaps [expr {$setup_short ? [vt_repair_setup $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 4] : 0}]
     set hold_swaps [vt_repair_hold $::env(ECO_SETUP_MARGIN) 5]
+    set slew_swaps [vt_repair_slew $slew_limit $::env(ECO_HOLD_MARGIN) 3]
     set swaps [vt_write_swaps $masters_before $build/eco_swaps.txt]
-    puts $report "eco: $swaps cells swapped, $setup_swaps swaps for setup and $hold_swaps for hold; no cell added or moved"
+    puts $report "eco: $swaps cells swapped, $setup_swaps swaps for setup, $hold_swaps for hold and $slew_swaps for slew; no cell added or moved"
+    puts $report [format "after the swaps: %d pins over %.0f ps and %d over %.0f ps of slew at the slow corner" \
+        [llength [vt_slew_pins $slew_limit]] $slew_limit [llength [vt_slew_pins $::env(ECO_SLEW_LIMIT)]] $::env(ECO_SLEW_LIMIT)]
     report_figures $report "after the swaps, same parasitics" [timing_figures]
     report_checks -scenes slow -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $build/eco_paths_after.rpt
     report_checks -scenes fast -path_delay min -group_path_count 20 -sort_by_slack -digits 1 >> $build/eco_paths_after.rpt

@@ -8,6 +8,9 @@
 # faster flavour (repair_timing with vt_swap alone); hold by swapping cells on failing hold
 # paths to a slower flavour where the setup slack through the cell allows it.
 #
+# Slew is mended the same way: the driver of a net whose pins come near the limit moves to a
+# faster flavour.
+#
 # The swaps are written to a list, which flow/eco_apply.tcl applies to the database that
 # eco.tcl wrote before extraction (extraction drops the router's patches).
 
@@ -137,6 +140,64 @@ proc vt_repair_setup {setup_margin hold_margin max_rounds} {
                 if {![vt_swap_to $inst [lindex $::vt_order [expr {$index - 1}]]]} continue
                 if {[vt_worst_hold_through [sta::find_pin $pin_name]] < $hold_margin} {
                     vt_swap_to $inst $vt
+                    continue
+                }
+                incr swaps
+                incr changed
+            }
+        }
+        if {!$changed} break
+    }
+    return $swaps
+}
+
+# Slew: the route stage repairs slew on estimated wires, so a long net can still come out
+# over the limit once extracted. Each pin within the margin of the limit at the slow corner
+# has its net's driver moved to the next faster flavour, kept only where hold through the
+# driver stays above the margin at both corners. This runs after the hold swaps, whose
+# slower cells drive with more slew.
+proc vt_slew_parse {text} {
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            error "eco: slew report line not read: $line"
+        }
+    }
+    return $pins
+}
+
+proc vt_slew_pins {limit} {
+    set_max_transition $limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    return [vt_slew_parse [sta::redirect_string_end]]
+}
+
+proc vt_repair_slew {limit hold_margin max_rounds} {
+    set swaps 0
+    set tried [dict create]
+    for {set round 0} {$round < $max_rounds} {incr round} {
+        set changed 0
+        set seen [dict create]
+        foreach pin_name [vt_slew_pins $limit] {
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "NULL" || $pin eq ""} { error "eco: slew pin $pin_name not found" }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                set cell_name [get_full_name [get_cells -of_objects $driver]]
+                if {[dict exists $tried $cell_name] || [dict exists $seen $cell_name]} continue
+                dict set seen $cell_name 1
+                set inst [sta::sta_to_db_inst [sta::find_instance $cell_name]]
+                set flavour [vt_flavour [[$inst getMaster] getName]]
+                if {![llength $flavour]} continue
+                set vt [lindex $flavour 1]
+                set index [lsearch -exact $::vt_order $vt]
+                if {$index == 0} continue
+                if {![vt_swap_to $inst [lindex $::vt_order [expr {$index - 1}]]]} continue
+                if {[vt_worst_hold_through [sta::find_pin [get_full_name $driver]]] < $hold_margin} {
+                    vt_swap_to $inst $vt
+                    dict set tried $cell_name 1
                     continue
                 }
                 incr swaps

@@ -103,6 +103,11 @@ ECO_REPAIR = 0
 ECO_VT_SWAP = 1
 ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN = 5
+# The kit's default max_transition, which sign-off holds every pin to. Drivers of pins within
+# the margin of it move to a faster flavour, because the route stage's slew repair works on
+# estimated wires and left one 69 um net at 325 ps in run 7.
+ECO_SLEW_LIMIT = 320
+ECO_SLEW_MARGIN = 10
 
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 

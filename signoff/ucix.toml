@@ -75,5 +75,5 @@ workload = "test=workload"
 macro_mw.fakeram7_2048x39 = 4.0
 
 # feed points for the chip's bumps, printed by scripts/feed_points.tcl from the grid
-sources.VDD = [["M9", 31.160, 32.062], ["M9", 31.160, 96.187], ["M9", 81.160, 32.062], ["M9", 81.160, 96.187], ["M9", 131.160, 32.062], ["M9", 131.160, 96.187], ["M9", 181.160, 32.062], ["M9", 181.160, 96.187], ["M9", 231.160, 32.062], ["M9", 231.160, 96.187], ["M9", 281.160, 32.062], ["M9", 281.160, 96.187], ["M9", 331.160, 32.062], ["M9", 331.160, 96.187], ["M9", 381.160, 32.062], ["M9", 381.160, 96.187], ["M9", 431.160, 32.062], ["M9", 431.160, 96.187], ["M9", 481.160, 32.062], ["M9", 481.160, 96.187]]
-sources.VSS = [["M9", 6.160, 32.062], ["M9", 6.160, 96.187], ["M9", 56.160, 32.062], ["M9", 56.160, 96.187], ["M9", 106.160, 32.062], ["M9", 106.160, 96.187], ["M9", 156.160, 32.062], ["M9", 156.160, 96.187], ["M9", 206.160, 32.062], ["M9", 206.160, 96.187], ["M9", 256.160, 32.062], ["M9", 256.160, 96.187], ["M9", 306.160, 32.062], ["M9", 306.160, 96.187], ["M9", 356.160, 32.062], ["M9", 356.160, 96.187], ["M9", 406.160, 32.062], ["M9", 406.160, 96.187], ["M9", 456.160, 32.062], ["M9", 456.160, 96.187], ["M9", 506.160, 32.062], ["M9", 506.160, 96.187]]
+sources.VDD = [["M9", 30.960, 32.062], ["M9", 30.960, 96.187], ["M9", 80.960, 32.062], ["M9", 80.960, 96.187], ["M9", 130.960, 32.062], ["M9", 130.960, 96.187], ["M9", 180.960, 32.062], ["M9", 180.960, 96.187], ["M9", 230.960, 32.062], ["M9", 230.960, 96.187], ["M9", 280.960, 32.062], ["M9", 280.960, 96.187], ["M9", 330.960, 32.062], ["M9", 330.960, 96.187], ["M9", 380.960, 32.062], ["M9", 380.960, 96.187], ["M9", 430.960, 32.062], ["M9", 430.960, 96.187], ["M9", 480.960, 32.062], ["M9", 480.960, 96.187]]
+sources.VSS = [["M9", 5.960, 32.062], ["M9", 5.960, 96.187], ["M9", 55.960, 32.062], ["M9", 55.960, 96.187], ["M9", 105.960, 32.062], ["M9", 105.960, 96.187], ["M9", 155.960, 32.062], ["M9", 155.960, 96.187], ["M9", 205.960, 32.062], ["M9", 205.960, 96.187], ["M9", 255.960, 32.062], ["M9", 255.960, 96.187], ["M9", 305.960, 32.062], ["M9", 305.960, 96.187], ["M9", 355.960, 32.062], ["M9", 355.960, 96.187], ["M9", 405.960, 32.062], ["M9", 405.960, 96.187], ["M9", 455.960, 32.062], ["M9", 455.960, 96.187], ["M9", 505.960, 32.062], ["M9", 505.960, 96.187]]

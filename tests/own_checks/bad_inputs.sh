@@ -61,4 +61,7 @@ echo "$inst INVx1_ASAP7_75t_SL extra" > $build/eco/eco_swaps.txt
 expect_failure eco_swap_line env FLOW_BUILD=$build/eco $OPENROAD flow/eco_apply.tcl
 expect_failure eco_swap_kind env CHECK_DB=$odb SWAPS=$build/eco/kind_swaps.txt $OPENROAD tests/own_checks/eco_flavour_bad.tcl
 
+# ECO slew step: a line of the slew report that it cannot read
+expect_failure eco_slew_line $OPENROAD tests/own_checks/eco_slew_bad.tcl
+
 exit $missed
