@@ -4,7 +4,6 @@ set build $::env(FLOW_BUILD)
 set_thread_count $::env(ROUTE_THREADS)
 read_db $build/route.odb
 set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -19,6 +18,12 @@ proc extracted_timing {name} {
     write_spef $build/$name.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $build/$name.spef
+    }
+    # The input budgets refer to the register nearest the mean clock arrival, which is
+    # chosen when the constraints are read, so they are read once the wires are timed.
+    if {![info exists ::constraints_read]} {
+        read_constraints constraints/flow.sdc
+        set ::constraints_read 1
     }
     return [timing_figures]
 }

@@ -3,7 +3,6 @@ source flow/clone.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/eco.odb
 set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
 set block [ord::get_db_block]
 source $::env(SET_RC)
 
@@ -43,6 +42,8 @@ write_spef $build/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/final.spef
 }
+# after the parasitics, so that the input budgets' reference register is chosen on timed wires
+read_constraints constraints/flow.sdc
 
 # reports
 report_clones $build/clones.rpt
