@@ -301,12 +301,12 @@ clock gates, and repair clones at FF. Of the own checks, scan shift,
 four-state, SLVT share and floorplan pass, and the clone check fails on
 ``u_back.active_modulation[1]_clone1`` at -3.7 ps setup.
 
-The sign-off configuration gave the SRAMs no power in this run. A second run
-of the power and IR checks with 4 mW for each SRAM
-(``power.macro_mw``) followed it (``signoff run --only power,ir``). It gave the same figures to
-the digits shown (74.752 mW, VDD 1.83%, VSS 1.31%). Its output does not show
-whether the SRAMs' 24 mW entered the solve, and that was not examined
-further.
+A second run of the power and IR checks (``signoff run --only power,ir``)
+followed, meant to add 4 mW for each SRAM through ``power.macro_mw``. It gave
+the same figures to the digits shown (74.752 mW, VDD 1.83%, VSS 1.31%),
+because the locked limits set that key from the start, so both runs already
+counted it. A later reading of run 7's sign-off outputs shows how: each SRAM
+carries its Liberty power plus the 4 mW (``runs/run8.rst``).
 
 Hand-off
 ========

@@ -71,8 +71,6 @@ reason = "the table loads the snapshot with the status_ack toggle and holds it u
 [power]
 mode = "func"
 workload = "test=workload"
-# the SRAM model has no power; 4 mW for each active SRAM, as the specification budgets
-macro_mw.fakeram7_2048x39 = 4.0
 
 # feed points for the chip's bumps, printed by scripts/feed_points.tcl from the grid
 sources.VDD = [["M9", 30.960, 32.062], ["M9", 30.960, 96.187], ["M9", 80.960, 32.062], ["M9", 80.960, 96.187], ["M9", 130.960, 32.062], ["M9", 130.960, 96.187], ["M9", 180.960, 32.062], ["M9", 180.960, 96.187], ["M9", 230.960, 32.062], ["M9", 230.960, 96.187], ["M9", 280.960, 32.062], ["M9", 280.960, 96.187], ["M9", 330.960, 32.062], ["M9", 330.960, 96.187], ["M9", 380.960, 32.062], ["M9", 380.960, 96.187], ["M9", 430.960, 32.062], ["M9", 430.960, 96.187], ["M9", 480.960, 32.062], ["M9", 480.960, 96.187]]
