@@ -114,8 +114,8 @@ clean-flow:
 # Generated tables and vectors must match their generators, the bench must pass with
 # coverage and mutants, and the placed design must meet the floorplan and scan targets.
 SIGNOFF = signoff run signoff/ucix.toml
-.PHONY: ci vectors-check signoff-ci signoff-early ring-bench
-ci: vectors-check ring-bench signoff-ci ci-flow signoff-early
+.PHONY: ci vectors-check signoff-ci signoff-early ring-bench front-bench sram-bench ring-short-reset
+ci: vectors-check ring-bench front-bench sram-bench signoff-ci ci-flow signoff-early
 
 vectors-check:
 	python3 model/check_schedule.py
@@ -126,6 +126,18 @@ vectors-check:
 # The ring node and job table alone, with the crossing rules checked at three clock ratios.
 ring-bench:
 	sh tb/unit/ring/run.sh build/ring/unit
+
+# Core resets of one and two ring periods fail on the frozen RTL (signoff/pending), so
+# this run stays out of ci.
+ring-short-reset:
+	sh tb/unit/ring/run.sh build/ring/short +short_core_reset
+
+# The front end against its cycle model, and the SRAM bench on our model and the kit's.
+front-bench:
+	sh tb/unit/front/run.sh build/front
+
+sram-bench:
+	sh tb/unit/sram/run.sh build/ring/sram
 
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -549,15 +549,90 @@ seen the node drop it (``xfer_armed`` in ``rtl/ucix_job_table.sv``, commit
 ``900df45``). With that change all three runs of the unit bench end with
 ``BENCH PASS`` and report 0 failures of the crossing rules.
 
-One case was found by reading the RTL and is not tested. A core reset
-(``rst_n``) shorter than about three ring cycles can toggle ``status_ack`` to
-0 and back faster than the ring node samples it, so ``status_word`` could load
-again while ``u_ring.view`` loads it. The unit bench has core reset pulses
-shorter than a clock period, and rule 7 held in them, but no rule checks that
-the word stays stable until the node has loaded it. The interface asks only
-that ``rst_n`` be low across one rising edge of ``clk`` (:doc:`interface`,
-Resets seen at the ports), which allows pulses shorter than three ring
-cycles.
+Short core resets
+-----------------
+
+A core reset (``rst_n``) shorter than about three ring cycles was first found
+by reading the RTL. ``status_ack`` can then toggle to 0 in the reset and back
+to 1 after it before the ring node has taken the snapshot of the first
+toggle, so ``status_word`` loads again while ``u_ring.view`` may be loading
+it. The interface asks only that ``rst_n`` be low across one rising edge of
+``clk`` (:doc:`interface`, Resets seen at the ports), which allows such
+pulses.
+
+The ring unit bench tests them when run with ``+short_core_reset``, which
+``make ring-short-reset`` passes as the second argument of
+``tb/unit/ring/run.sh``. This replaces the usual steps of the bench and keeps
+its three clock settings. It applies 48 core resets, with ``rst_n`` low for
+one ring period and for two, each started 1 to 24 ``clk`` cycles after the
+last read before it. Before each reset bank 1 is active on both carriers and
+the four counts are not 0. From the first ring cycle after ``rst_n`` rises,
+eight entry writes go to bank 0, which the reset made active. Each carries
+the complement of the stored byte, so any write that the core applies
+changes the entry.
+
+The write status is checked against the ``rst_n`` row of the interface
+(:doc:`interface`, Resets seen at the ports). The node sees the status copies
+stop within ten ring cycles of the reset, and the bench counts these from the
+fall of ``rst_n``, because that is when the copies stop. Up to then the node
+may still decide from a copy taken before the reset. A write whose byte 2 is
+sampled in that time may be answered 0x00, 0x01 or 0x02, and the core must
+drop it. After the ten cycles, or once the node holds a copy that shows bank
+0 active, every write must be refused, with 0x02 while an earlier write is
+crossing and 0x01 otherwise. Eight ring cycles after the last write,
+registers 0x80 to 0x84 must read 0, and lookups must find bank 0 active with
+both entries unchanged. The crossing rules are checked throughout, rule 8 as
+in the usual steps.
+
+.. list-table:: Short core resets on the RTL of commit ``900df45``, 48 resets at each setting
+   :header-rows: 1
+
+   * - clock setting
+     - answered 0x00 inside ten ring cycles
+     - dropped by the core
+     - refusals missing after them
+     - bank 0 entries changed
+     - rule 8 failures
+   * - ``clk`` 889 ps, ring 5,000 ps
+     - 43
+     - 43
+     - 0
+     - 0
+     - 2
+   * - ``clk`` 889 ps, ring 4,993 ps
+     - 40
+     - 40
+     - 0
+     - 0
+     - 3
+   * - ``clk`` 887 ps, ring 5,011 ps
+     - 43
+     - 43
+     - 0
+     - 0
+     - 2
+
+Only the first write of a reset was answered 0x00, with its byte 2 sampled 3.5
+to 5.5 ring cycles after ``rst_n`` fell. The node decided it from a copy taken
+before the reset, and the core dropped it, as the interface allows. All 24
+resets of two ring periods at every setting did this, and 16 to 19 of the 24
+of one period. In the other resets of one period the node already held a copy
+from after the reset and refused the first write with 0x01. By the second
+write (7.5 to 9.5 ring cycles after the fall) it held such a copy in every
+reset. All 1,026 writes not answered 0x00 were refused with 0x01, and none was
+answered 0x02. The reads and lookups passed after every reset. What still
+fails is rule 8 (``status_ack toggled before the node saw the last
+snapshot``), seven times in resets of one ring period. That is the case found
+by reading. The RTL is frozen, so the run stays out of CI and the miss stands
+in ``signoff/pending`` under ``short_core_reset``.
+
+The status and table checks were seen to fail on two broken copies of the RTL,
+built outside the repository. With a job table that also writes its active
+bank, the first accepted write changed the bank 0 entry of carrier 0, and its
+lookup failed after all 48 resets at each setting, because the entry stays
+changed. With a ring node that accepts writes to the active bank, 341 to 344
+writes per setting were answered 0x00 where 0x01 was required. Every run ended
+with ``BENCH FAIL``.
 
 Test ports
 ==========
@@ -647,6 +722,51 @@ to another cell rather than another flavour for the swap list of
 ``flow/eco_vt.tcl`` (``tests/own_checks/eco_flavour_bad.tcl``). They came
 after run 5, and the output above does not include them.
 
+Unit benches
+============
+
+The front end and the SRAM wrapper have unit benches beside the ring unit
+bench. CI runs both scripts (``make front-bench``, ``make sram-bench``), which
+took about a minute together when built from scratch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - script
+     - passes when
+     - bad inputs that failed
+   * - ``tb/unit/front/run.sh``
+     - ``ucix_front`` matches the cycle model of ``gen_front_vectors.py`` in
+       every cycle of the cases ``sweep``, ``traffic`` and ``reset``, and each
+       run ends with ``BENCH PASS`` after as many cycles as its ``meta.txt``
+       gives. A missing tool or vector file fails.
+     - One bit of one ``fill_data`` word flipped in ``reset/expected.hex``.
+       ``sweep/starts.hex`` removed and ``traffic/stimulus.hex`` cut to 20,000
+       lines. ``verilator`` not on the path.
+   * - ``tb/unit/sram/run.sh``
+     - The bench passes on ``tb/models/fakeram7_2048x39.sv`` and fails on the
+       kit's model, where the complement written over the pattern reads back
+       as the two ORed (``address 1234 read fffffffff, expected 5a3c3cf0f``).
+     - The kit's model changed to overwrite, in a copy of the platform named
+       by ``FLOW_HOME``. ``FLOW_HOME`` unset.
+
+The front script takes a vector folder as its second argument and runs those
+vectors as they are, which is how a damaged copy is run. On the RTL of commit
+``900df45`` the front bench passed its three cases (132,926, 42,047 and 637
+cycles, no error), and the SRAM script passed. Every bad input above made its
+script exit with status 1. The flipped bit gave ``cycle 14: fill buffer 0
+index 0 data ff2100d2e, expected 0 0 ff2100d0e``, and the overwriting kit
+model gave ``FAIL: kit model did not read the pattern ORed with its
+complement``.
+
+On the kit's model the SRAM bench fails four checks, two of them on the ORed
+write. The read data held while idle fails as well, because that model drives
+its output unknown in a cycle without ``ce_in``, and so does the write count,
+because only our model counts writes in ``ucix_sram_probe``. The script
+requires only the ORed write, which is the reason for our model
+(:doc:`design_review`, R2).
+
 Status
 ======
 
@@ -655,4 +775,6 @@ All ten runs passed on the RTL in run 6's sign-off, whose figures are in
 with the run or commit that made each. In run 6 the own checks passed except the
 clone check, which failed on one clone at -3.7 ps setup (listed in
 ``signoff/pending``). The ring unit bench passes on the RTL of commit
-``900df45`` and runs in CI (``make ring-bench``).
+``900df45`` and runs in CI (``make ring-bench``), as do the front and SRAM
+scripts (``make front-bench``, ``make sram-bench``). The short core resets
+fail and are listed in ``signoff/pending``.
