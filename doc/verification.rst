@@ -626,6 +626,20 @@ snapshot``), seven times in resets of one ring period. That is the case found
 by reading. The RTL is frozen, so the run stays out of CI and the miss stands
 in ``signoff/pending`` under ``short_core_reset``.
 
+A fix was tried on a copy of the RTL outside the repository and is not in
+the frozen design. The core's ``status_ack`` is cleared only when both resets
+are asserted, as at power-on, and holds through a core reset alone, so that a
+toggle that the node has not yet seen is never withdrawn. In
+``rtl/ucix_job_table.sv`` the clear becomes ``if (rst && ring_reset)`` and the
+update is enabled by ``status_pending && !rst``. It adds no register. With it
+the short-reset run passed at all three settings with no rule 8 failure, and
+the first write of every reset was answered 0x00 and dropped, which the
+interface allows. The usual bench steps passed with unchanged figures.
+Short pulses of both resets together still broke rule 8 in 6 of 144 resets
+of a bench variant that is not in the repository, with or without the fix,
+because the power-on clear can still withdraw an unseen toggle. The fix needs
+a run of the whole flow and is left for one.
+
 The status and table checks were seen to fail on two broken copies of the RTL,
 built outside the repository. With a job table that also writes its active
 bank, the first accepted write changed the bank 0 entry of carrier 0, and its
@@ -770,11 +784,10 @@ requires only the ORed write, which is the reason for our model
 Status
 ======
 
-All ten runs passed on the RTL in run 6's sign-off, whose figures are in
+All ten runs passed on the RTL in run 8's sign-off, whose figures are in
 ``runs/signoff.csv``. The mutant and coverage results are in the README,
-with the run or commit that made each. In run 6 the own checks passed except the
-clone check, which failed on one clone at -3.7 ps setup (listed in
-``signoff/pending``). The ring unit bench passes on the RTL of commit
+with the run that made each. In run 8 the own checks passed, the clone check
+too. The ring unit bench passes on the RTL of commit
 ``900df45`` and runs in CI (``make ring-bench``), as do the front and SRAM
 scripts (``make front-bench``, ``make sram-bench``). The short core resets
 fail and are listed in ``signoff/pending``.

@@ -185,6 +185,22 @@ typical-only model and are estimates.
      - 0
      - 0 router violations; 26 M4.W.5 in sign-off's deck
      - 117,506 cells, 14,580 of cells
+   * - :doc:`run8`, fourth SRAM access shape
+     - detailed route of one SRAM
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 700 in the router's check on a fresh read
+     - one SRAM
+   * - :doc:`run8`
+     - GDS, ECO with slew step, sign-off, one make from a clean checkout
+     - +6.4 at SS, sign-off
+     - 0
+     - +0.5 at FF, +11.1 at SS, sign-off
+     - 0
+     - 0 router violations; 26 M4.W.5 in sign-off's deck
+     - 117,506 cells, 14,580 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

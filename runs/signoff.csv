@@ -11,7 +11,7 @@ ucix,exceptions,16
 ucix,hold_slack_ns,0.000539
 ucix,max_delays_ns,0.889
 ucix,period_ns,0.889
-ucix,power_mw,74.9641
+ucix,power_mw,74.9642
 ucix,setup_slack_ns,0.006411
 ucix,synth_cells,102468
 ucix,timed_endpoints,19534
