@@ -40,10 +40,12 @@ INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/clone.tcl flow/clock_balance.t
 INPUTS_route = $(BUILD)/cts.odb flow/route.tcl flow/sram_access.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/eco_vt.tcl flow/eco_apply.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl scripts/def_to_gds.py $(FLOW_SDC)
+INPUTS_views = $(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(FLOW_SDC)
 
 # A stage's settings are the variables that its scripts read, so a setting of a later
 # stage leaves the earlier ones alone.
 EXTRA_SETTINGS_final = KLAYOUT_TECH CELL_GDS TECH_LEF CELL_LEFS SRAM_LEF SRAM_MASTER
+EXTRA_SETTINGS_views = SLOW_LIBS FAST_LIBS
 stage_settings = $(sort $(patsubst env(%),%,$(shell grep -ho 'env([A-Z_]*)' $(filter %.tcl,$(INPUTS_$(1))))) $(EXTRA_SETTINGS_$(1)))
 
 $(BUILD)/%.inputs: FORCE
@@ -51,7 +53,7 @@ $(BUILD)/%.inputs: FORCE
 	@{ sha256sum $(INPUTS_$*); printf '%s\n' $(foreach name,$(call stage_settings,$*),'$(name)=$($(name))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(foreach stage,synth floorplan pdn global_place place cts route eco final,$(eval $(BUILD)/$(stage).inputs: $(filter $(BUILD)/%,$(INPUTS_$(stage)))))
+$(foreach stage,synth floorplan pdn global_place place cts route eco final views,$(eval $(BUILD)/$(stage).inputs: $(filter $(BUILD)/%,$(INPUTS_$(stage)))))
 
 # stages
 $(BUILD)/synth.odb: $(BUILD)/synth.inputs
@@ -84,7 +86,7 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 	    --out $(BUILD)/final.gds 2>&1 | tee $(BUILD)/final_gds.log
 
 # timing views, one corner a session
-$(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(FLOW_SDC)
+$(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/views.inputs
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
 
 # checks

@@ -235,8 +235,10 @@ in ``a72fea3``. The release run failed electrical for the same reason, and
 DRC because a release allows nothing open. With that pending list the only
 open sign-off item is M4.W.5. A second record run on the same database with
 the new list was started at 09:42 (``make signoff-record`` in a clean
-checkout of ``a72fea3``, which rebuilt only the timing views, whose rule
-follows file dates).
+checkout of ``a72fea3``). It rebuilt only the timing views, because their
+make rule then followed file dates. The rule now follows their inputs'
+content like the flow stages, and in a copy of run 8's build it wrote the
+same two views once and nothing more after the inputs were touched.
 
 .. list-table:: Sign-off slack of run 8 in ps
    :header-rows: 1

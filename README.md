@@ -119,9 +119,6 @@ Known weaknesses, not in the pending list because no check fails on them:
   timed without wires. The ECO and final stages no longer do (run 8). Whether
   the earlier stages spend hold buffers at the stream inputs on this was not
   traced.
-- The timing views' make rule follows file dates, not content as the flow
-  stages do, so a fresh checkout of the same commit writes them again (five
-  minutes, the same views).
 
 CI (`bash .ci/run`) runs the vectors check, the ring, front-end and SRAM unit
 benches, sign-off's lock, design, bench, coverage and mutants checks, the flow
