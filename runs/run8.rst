@@ -32,7 +32,7 @@ What changed
 Stages
 ======
 
-The stages ran in 2 h 52 min, from synthesis at 05:22 to the timing views at
+The stages ran in 2 h 51 min, from synthesis at 05:22 to the timing views at
 08:13 (UTC, 2026-12-21), and sign-off followed at once.
 
 .. list-table::
@@ -84,8 +84,8 @@ inputs and slowed four port and wire buffers for them (``input20``,
 setup swaps are the same as in run 7. The slew step moved two ``INVx1`` from
 RVT to LVT, ``_166188_`` (the driver of ``est_data0[8]``, run 7's miss) and
 ``_166196_``. The other pins within 10% of the limit keep their drivers,
-which are either SLVT already or would lose hold margin, and stay under
-320 ps.
+which are SLVT already, have no other flavour or would lose hold margin, and
+stay under 320 ps.
 
 .. list-table::
    :header-rows: 1

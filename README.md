@@ -78,7 +78,7 @@ is DRC M4.W.5, so the block is not signed off. The own checks pass on the
 final database.
 
 Run 8 is the first run made by one uninterrupted `make` from a clean checkout
-and an empty `build/`; it took 2 h 52 min to the timing views and 1 h 27 min
+and an empty `build/`; it took 2 h 51 min to the timing views and 1 h 27 min
 of sign-off beside the release run. Through routing it repeats run 7 to the
 digit. The ECO and final stages now read the flow's constraints after the
 parasitics, so the flow's hold figures agree with sign-off's (run 7's flow
