@@ -234,9 +234,15 @@ was still in the checkout that the run was made from, and the row is removed
 in ``a72fea3``. The release run failed electrical for the same reason, and
 DRC because a release allows nothing open. With that pending list the only
 open sign-off item is M4.W.5. A second record run on the same database with
-the new list was started at 09:42 (``make signoff-record`` in a clean
-checkout of ``a72fea3``). It rebuilt only the timing views, because their
-make rule then followed file dates. The rule now follows their inputs'
+the new list followed from 09:42 to 10:46 (``make signoff-record`` in a
+clean checkout of ``a72fea3``), alone on the machine.
+
+.. code-block:: text
+
+   SIGNOFF OPEN ucix (not signed off): 27 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It rebuilt only the timing views, because their make rule then followed file
+dates. The rule now follows their inputs'
 content like the flow stages, and in a copy of run 8's build it wrote the
 same two views once and nothing more after the inputs were touched.
 
@@ -279,5 +285,4 @@ eight chains flush, the four-state simulation passes, SLVT is 22.9% against
 
 Not run or not checked: the deck ran on 136 of the die's 676 windows, as
 sign-off samples them, and the M4.W.5 count over the whole die was not
-measured. The second record run's result is given in the
-README if it finished before this record was written.
+measured. 

@@ -73,9 +73,11 @@ Run 8's `make signoff-record` ended in SIGNOFF FAIL with 26 checks passed,
 electrical failed and DRC open. Like the release run, electrical failed only
 on its stale pending row: the ECO stage's new slew step moved the driver of
 run 7's one slow net to a faster flavour, and the worst slew is now 299.0 ps
-at SS. With the pending list of commit `a72fea3` the only open sign-off item
-is DRC M4.W.5, so the block is not signed off. The own checks pass on the
-final database.
+at SS. A second `make signoff-record` on the same database, in a clean
+checkout of commit `a72fea3` whose pending list has only the DRC row, gave
+SIGNOFF OPEN with 27 checks passed and DRC M4.W.5 the only open item,
+so the block is not signed off. The own checks pass on the final database in
+both runs.
 
 Run 8 is the first run made by one uninterrupted `make` from a clean checkout
 and an empty `build/`; it took 2 h 51 min to the timing views and 1 h 27 min
