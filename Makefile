@@ -227,10 +227,11 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SCRIPTS = $(sort $(wildcard eco/*.tcl))
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 ECO_ROUTE_MARGIN = 10
+ECO_ROUTE_ROUNDS = 6
 INPUTS_eco_rtl = $(RTL_FILES) $(ECO_PATCHES) design.json
 INPUTS_eco_synth = $(ECO_BUILD)/design.json flow/synth.tcl flow/abc.script
 INPUTS_eco_edit = $(RELEASE_1_0)/final.odb flow/eco_func.tcl flow/eco_route.py flow/corners.tcl $(ECO_SCRIPTS)
-EXTRA_SETTINGS_eco_edit = ROUTE_THREADS ECO_ROUTE_MARGIN
+EXTRA_SETTINGS_eco_edit = ROUTE_THREADS ECO_ROUTE_MARGIN ECO_ROUTE_ROUNDS
 
 # FLOW_BUILD is left out, because the stages below run in make and in its BUILD=build/eco
 # sub-make alike.
@@ -259,13 +260,16 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_STAGE)/synth.inputs
 	FLOW_BUILD=$(@D) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
 
 # The edit runs on release 1.0's final database, and only the nets that it touched are
-# routed, in a scratch copy that holds every other wire. The flow's ECO, final and view
-# stages then run on the result in build/eco.
+# routed, in a scratch copy that holds every other wire. The router's checker then compares
+# the result with release 1.0 over the same window, and the nets of each new marker are
+# routed again, for at most ECO_ROUTE_ROUNDS rounds. The flow's ECO, final and view stages
+# then run on the result in build/eco.
 $(ECO_BUILD)/route.odb: $(ECO_STAGE)/edit.inputs
 	ECO_START=$(RELEASE_1_0)/final.odb ECO_SCRIPTS="$(ECO_SCRIPTS)" FLOW_BUILD=$(ECO_BUILD) \
 	    $(OPENROAD) flow/eco_func.tcl 2>&1 | tee $(ECO_BUILD)/eco_func.log
 	$(OPENROAD) -python flow/eco_route.py --db $(ECO_BUILD)/eco_placed.odb --nets $(ECO_BUILD)/eco_func_nets.txt \
 	    --cells $(ECO_BUILD)/eco_func_cells.txt \
+	    --base $(RELEASE_1_0)/final.odb --rounds $(ECO_ROUTE_ROUNDS) \
 	    --out $@ --report $(ECO_BUILD)/eco_route.rpt --margin $(ECO_ROUTE_MARGIN) --threads $(ROUTE_THREADS) \
 	    2>&1 | tee $(ECO_BUILD)/eco_route.log
 
