@@ -325,8 +325,18 @@ A number can shift by one when a proof replaces a mutant drawn before it.
 
 Release 1.1's RTL changes the draw. Sign-off of run 9 reports 27 of 30 (two
 others proved equivalent) and 16 of 20, with seven survivors: the six below
-and mutant 2, which is new. Mutant 2 was not rebuilt by hand, and its reason
-below comes from reading the RTL only.
+and mutant 2, which is new. Mutant 2 was rebuilt by hand after run 9, in a
+copy of release 1.1's RTL outside the repository: it passes all ten runs of
+the top-level bench, and it passed the ring unit bench and both short-reset
+variants as they then were. The ring unit bench now checks the job table's
+clock gating in an idle stretch of the ring (``idle_gating`` in
+``tb/unit/ring/ucix_ring_tb.sv``, from the specification's Clocks and modes:
+each unit gates its own clock when it has no work). On release 1.1's RTL the
+table's clock runs in 22 or 23 of about 371 core cycles of that stretch, for
+the status snapshots; on the copy of mutant 2 it runs in all of them, and
+each of the three runs of ``make ring-bench`` fails. Sign-off draws its
+mutants against the top-level bench only, so its figure still counts mutant 2
+as a survivor.
 
 Each mutant was also rebuilt by hand in a copy of the RTL outside the
 repository and run through all ten runs. The copy of mutant 95 fails
@@ -366,8 +376,9 @@ first subcarrier of a symbol.
        both resets, still for 25 cycles, so rule 8 holds, but it can empty a
        few cycles sooner, and the first copy after the resets can come that
        much earlier. The interface gives no exact time for that copy, so the
-       bench cannot tell the two apart. Otherwise a free-running clock costs
-       only power.
+       top-level bench cannot tell the two apart. Otherwise a free-running
+       clock costs only power. The ring unit bench's idle gating check fails
+       on it (above).
    * - 6
      - ``rtl/ucix_input.sv`` line 86, ``lookup_wait`` reset to 1
      - ``port_valid`` is still 0 in the first cycle after a core reset, so no
