@@ -323,8 +323,8 @@ reasons come from reading the RTL and are not proofs. The numbers are those of
 the default draw in the sign-off run at commit ``5b0d57b``, after the change.
 A number can shift by one when a proof replaces a mutant drawn before it.
 
-Release 1.1's RTL changes the draw. Sign-off of run 9 reports 27 of 30 (two
-others proved equivalent) and 16 of 20, with seven survivors: the six below
+Release 1.1's RTL changes the draw. Sign-off of runs 9 and 10 reports 27 of 30
+(two others proved equivalent) and 16 of 20, with seven survivors: the six below
 and mutant 2, which is new. Mutant 2 was rebuilt by hand after run 9, in a
 copy of release 1.1's RTL outside the repository: it passes all ten runs of
 the top-level bench, and it passed the ring unit bench and both short-reset

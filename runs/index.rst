@@ -209,6 +209,14 @@ typical-only model and are estimates.
      - 0
      - 0 router markers in the ECO route; 13 corner-spacing violations in sign-off's routing check; 26 M4.W.5 and 1 M3.S.6 in sign-off's deck
      - 117,571 cells, 14,589 of cells
+   * - :doc:`run10`
+     - release 1.1 from a clean checkout in one ``make signoff-record``; ECO route checked against release 1.0
+     - +6.4 at SS, sign-off
+     - 0
+     - +0.5 at FF, +11.3 at SS, sign-off
+     - 0
+     - 0 new checker markers in the ECO route; 0 in sign-off's routing check; 26 M4.W.5 in sign-off's deck
+     - 117,571 cells, 14,589 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

@@ -15,7 +15,7 @@ ucix,power_mw,74.9683
 ucix,setup_slack_ns,0.006411
 ucix,synth_cells,102379
 ucix,timed_endpoints,19582
-ucix,wire_length_um,610732
+ucix,wire_length_um,610735
 ucix-1.0,bench_cycles,83991
 ucix-1.0,bench_equalizer_latency_cycles,12
 ucix-1.0,bench_latency_3240_cycles,13116

@@ -9,7 +9,7 @@ error power, and sends 8-bit max-log LLRs with HARQ-ACK, CSI and data tags. It
 is one flat ASAP7 block clocked at 1.125 GHz with six `fakeram7_2048x39`
 SRAMs, implemented with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![layout of release 1.1 (run 9): cells shaded by unit, the six SRAMs outlined and named, pins; supply grid left out](runs/layout.png)
+![layout of release 1.1 (run 10): cells shaded by unit, the six SRAMs outlined and named, pins; supply grid left out](runs/layout.png)
 
 The block is about twice the size first planned: about 100,000 synthesized
 and 117,500 placed cells (run 8) against an estimate of 55,000. Two
@@ -20,35 +20,42 @@ specification's Size section, `runs/lanes.rst`, `runs/synth_area.rst`).
 ## Releases
 
 Release 1.1 is the current one. It is release 1.0's routed database with a
-functional ECO of the job table's status handshake, built and signed off as
-run 9 (`runs/run9.rst`). It is **not signed off**: its release run gave SIGNOFF FAIL, with DRC and
-routing failed and 28 checks passed, and its record run SIGNOFF FAIL with routing
-failed, DRC open and 27 passed. The ECO's route left 13 corner-spacing
-violations and one DRC marker (M3.S.6) beside the new cells, which run 8 did
-not have. Both are now in the pending list.
+functional ECO of the job table's status handshake, built from a fresh clone
+of commit `a1712b2` with an empty `build/` by one `make signoff-record` and
+signed off as run 10 (`runs/run10.rst`). Its sign-off gave **SIGNOFF OPEN**
+with 28 checks passed and DRC M4.W.5 at the SRAM access stubs the only open
+item, as in release 1.0; the release run beside it gave SIGNOFF FAIL with 29
+passed and DRC failed, since the release bars allow no open item. It is
+therefore not signed off. Run 9, the first build of release 1.1, had left 13
+corner-spacing violations and one M3.S.6 marker from the ECO's route
+(`runs/run9.rst`); run 10 has none.
 
 | | release 1.0 | release 1.1 |
 |---|---|---|
-| database | `build/flow/final.odb`, run 8 | `build/eco/final.odb`, run 9 |
+| database | `build/flow/final.odb`, run 8 | `build/eco/final.odb`, run 10 |
 | RTL | `rtl/`, as frozen | `rtl/` with `eco/reset_handshake.patch`, in `build/eco/rtl` |
 | built by | `make final views` | `make eco-final`, which first builds release 1.0 |
 | sign-off | `make signoff-1.0`, `signoff/ucix_1_0.toml` | `make signoff`, `signoff/ucix.toml` |
 
 `rtl/` and the flow stages up to `make final` stay as release 1.0 had them,
-so `make final` still builds release 1.0's database: run 9 rebuilt it from
-an empty `build/`, and its ECO report equals run 8's to the digit. The ECO
+so `make final` still builds release 1.0's database: runs 9 and 10 rebuilt
+it from an empty `build/`, with byte-identical DEFs and the ECO report of
+run 8. The ECO
 (`make eco-edit`) starts from that database. `flow/eco_func.tcl` applies the
 gate edit `eco/reset_handshake.tcl`, places each new cell on the filler
 sites nearest its neighbours so that no other cell moves, and routes the
 touched nets incrementally in global routing. `flow/eco_route.py` routes
 those nets and the nets whose wires cross a new cell's pins, in a scratch
-copy that holds every other wire, and copies the wires back. The flow's
-ECO, final and view stages then run on the result in `build/eco`. `make
-signoff` does all of this in one command from an empty `build/` and then
-signs off release 1.1 with the own checks beside it; in run 9 its parts ran
-as separate commands (`runs/run9.rst`). The hand-off folder of release 1.1
-(`make handoff FINAL_BUILD=build/eco HANDOFF_RUN=9`, manifest at commit
-`d8f83f1`, not dirty) holds its GDS, LEF abstract, netlists, SPEF, Liberty
+copy that holds every other wire, and copies the wires back. The router's
+own checker then compares the result with release 1.0 over the same window,
+and the nets of every marker that release 1.0 does not have are routed
+again, until none is new (four rounds in run 10). The flow's ECO, final and
+view stages then run on the result in `build/eco`. `make signoff` does all
+of this in one command from an empty `build/` and then signs off release
+1.1 with the own checks beside it; run 10 did so (as `make
+signoff-record`) in 2 h 25 min. The hand-off folder of release 1.1
+(`make handoff FINAL_BUILD=build/eco HANDOFF_RUN=10`, manifest at commit
+`a1712b2`, not dirty) holds its GDS, LEF abstract, netlists, SPEF, Liberty
 at SS and FF, the SDC of each mode and the clock report, and
 `doc/integration.rst` gives its figures.
 
@@ -68,34 +75,34 @@ only open item.
 
 ## Targets and results
 
-Figures come from run 9 (`runs/run9.rst`), `make signoff-record` on release
-1.1 at commit `d8f83f1`, unless the row names run 8. Slack is sign-off's, on
+Figures come from run 10 (`runs/run10.rst`), `make signoff-record` on release
+1.1 in a fresh clone of commit `a1712b2`, unless the row names another run. Slack is sign-off's, on
 extracted parasitics with 5% derates and 27 ps of setup uncertainty. The SRAM
 has only a typical timing view and its power is its Liberty figure plus the
 specification's 4 mW, so slack, power and IR drop through it are estimates.
 
-| target | specification | measured, run 9 (release 1.1) | source |
+| target | specification | measured, run 10 (release 1.1) | source |
 |---|---|---|---|
 | latency, 3,240 points, last subcarrier to last LLR | at most 16,000 cycles | 13,116 | bench `bound3240`, `workload` |
 | equalizer, port register to buffer write | at most 13 cycles | 12 in every size | bench (`doc/verification.rst`) |
 | symbol interval at the minimum spacing | at most 20,089 cycles | 13,116 | bench `workload` |
 | core clock, setup at SS | 889 ps | +6.4 ps (func), +636.6 ps (shift) | sign-off `slack` |
-| hold | met | func +0.5 ps at FF, +7.9 ps at TT, +11.3 ps at SS; shift +0.9 ps at FF | sign-off `slack` |
+| hold | met | func +0.5 ps at FF, +8.0 ps at TT, +11.3 ps at SS; shift +0.9 ps at FF | sign-off `slack` |
 | synthesized cells | at most 162,000 (1.5 x the locked 108,000) | 102,379 in all (release 1.1's RTL) | sign-off `size` |
 | placed cells | about 110,000 (measured plan) | 117,571 (run 8's 117,506, 67 added, 2 removed) | sign-off `frozen` |
 | die area | at most 65,800 um2 | 65,792 um2 (513.0 x 128.25 um) | `floorplan.rpt`, sign-off `goals` |
 | SLVT share | at most 32% | 22.9% (26,899 of 117,571) | `make vt-share` |
 | utilization | 53% | 52.9% at the floorplan (run 8) | `floorplan.rpt` |
 | scan | eight chains | eight chains, one lockup latch, all flushed; the 24 ECO flops are off the chains | `make scan-shift` |
-| routing | no overflow, no violation | **13 corner-spacing violations** from the ECO route; 0 in run 8 | sign-off `routing` |
+| routing | no overflow, no violation | no violation (run 9 had 13 corner-spacing violations from the ECO route) | sign-off `routing` |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20; the ring unit bench also catches survivor 2 | sign-off `mutants`, `make ring-bench` |
 | power, func workload | none stated | 75.0 mW at TT | sign-off `power` |
 | static IR drop | within 3% a rail | VDD 1.83%, VSS 1.35% | sign-off `ir` |
-| DRC | clean | M4.W.5 at the SRAM access stubs (26 in 136 of 676 windows) and **one M3.S.6** from the ECO route | sign-off `drc` |
+| DRC | clean | **open**: M4.W.5 at the SRAM access stubs (26 in 136 of 676 windows), as in run 8; no other class | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | RTL against netlist, equivalence, gate simulation | pass | pass, against release 1.1's RTL and its synthesis | sign-off `rtl`, `equiv`, `gatesim` |
-| layout kept from release 1.0 | ports, pins, pin order, outline, clock tree, placement | kept; 67 cells added, 2 removed, 0 resized, 0 moved, 168 nets rerouted | sign-off `frozen` |
+| layout kept from release 1.0 | ports, pins, pin order, outline, clock tree, placement | kept; 67 cells added, 2 removed, 0 resized, 0 moved, 184 nets rerouted | sign-off `frozen` |
 | crossings | every crossing listed | 3,052 crossings, pass | sign-off `crossings` |
 | slew | at most 320 ps | pass, worst 299.0 ps at SS | sign-off `electrical` |
 | clock-pin slew at TT | at most 60 ps | 43.3 ps | sign-off `clocks` |
@@ -103,33 +110,22 @@ specification's 4 mW, so slack, power and IR drop through it are estimates.
 
 ## Status
 
-Run 9's `make signoff-record` on release 1.1 (commit `d8f83f1`, 18:00 to
-18:57 UTC on 2026-12-21) ended in SIGNOFF FAIL: 27 checks passed, routing
-failed and DRC was open. `signoff run signoff/ucix.toml --release` beside it
-gave SIGNOFF FAIL with 28 passed and routing and DRC failed. Every check of
-function, logic and timing passed, `frozen` and `equiv` among them, and so
-did power, IR drop, LVS, placement and the grid. The own checks passed on
-the release 1.1 database (all eight scan chains flush, the four-state simulation passes, SLVT
-22.9%, no clone with negative slack, the floorplan check passes).
+Run 10's `make signoff-record` ran in a fresh clone of commit `a1712b2`
+with an empty `build/`, from 19:42 to 22:07 UTC on 2026-12-21 (2 h 25 min,
+exit code 0). It rebuilt release 1.0, applied the ECO and ended in SIGNOFF
+OPEN: 28 checks passed and DRC was open, with M4.W.5 at the SRAM access
+stubs its only failing rule. Every check of function, logic and timing
+passed, `frozen` and `equiv` among them, and so did routing, power, IR
+drop, LVS, placement and the grid. The own checks passed on the release 1.1
+database (all eight scan chains flush, the four-state simulation passes,
+SLVT 22.9%, no clone with negative slack, the floorplan check passes).
+`signoff run signoff/ucix.toml --release` beside it gave SIGNOFF FAIL with
+29 passed and DRC failed.
 
-What failed comes from the ECO's routing. `flow/eco_route.py` held every
-other net's wires as special wires in its scratch copy, and the router
-reported 0 markers, but it did not hold its new wires to the LEF's
-corner-spacing rules against them: sign-off's routing check finds 13
-corner-spacing violations inside the ECO's window, each with a net that the
-ECO routed, and its DRC deck one M3.S.6 marker. The ECO route was not redone
-in this session. The pending list now has a routing row, and its DRC row
-names the new marker; no sign-off run has been made with that list. The
-next step is for the ECO stage to check its result with the router's own
-checker on the whole database and to route the other net of each violation
-again too, until none is left.
-
-Release 1.0's database was rebuilt in this session by `make final views`,
-in a checkout whose stage inputs equal commit `ff67f78`'s and with an empty
-`build/`, in 1 h 38 min, and its ECO report equals run 8's. The ECO then
-took 17 min and sign-off about an hour beside the release run. A clean `make signoff` covers all of it; it was not
-run in one piece here, since the ECO's scripts were written between its
-stages (`runs/run9.rst`).
+Release 1.1 is therefore closed but for the DRC item that release 1.0
+already had. Its ECO route is checked with the router's own checker against
+release 1.0 (`runs/run10.rst`), which removed run 9's 13 corner-spacing
+violations and its M3.S.6 marker at the cost of 16 more rerouted nets.
 
 ## Open items
 
@@ -158,20 +154,29 @@ Known weaknesses, not in the pending list because no check fails on them:
   `m_axis` registers at a mean y of 5 um (`runs/floorplan_pull.rst`, and the
   specification's Floorplan section for what a derivative floorplan should
   do). Timing closes on this placement.
-- Hold at FF is +0.5 ps in sign-off (runs 8 and 9), and `s_axis_tvalid`
-  has +2.0 ps of hold at FF in run 8 and +3.0 ps in run 9. The flow repairs
+- Hold at FF is +0.5 ps in sign-off (runs 8 to 10), and `s_axis_tvalid`
+  has +2.0 ps of hold at FF in run 8, +3.0 ps in run 9 and +1.9 ps in run
+  10, since its budget refers to the register nearest the mean clock
+  arrival, which the ECO's wires changed. The flow repairs
   hold to 15 ps at the clock tree and route stages (`CTS_HOLD_MARGIN`,
   `ROUTE_HOLD_MARGIN`) on placement and global-route parasitics, and the
   ECO stage keeps 5 ps (`ECO_HOLD_MARGIN`) for its swaps. On extracted
-  parasitics the flow's own report gives +0.5 ps at FF in both runs, the
-  same as sign-off, so the flow-to-sign-off difference measured at FF is
+  parasitics the flow's own report gives +0.5 ps at FF in runs 8 to 10,
+  the same as sign-off, so the flow-to-sign-off difference measured at FF is
   0.0 ps. The 15 ps are lost between the estimated and the extracted
   parasitics (14.5 ps), not between the flow and sign-off. The flow does not
   report port hold separately, so its figure for `s_axis_tvalid` was not
   compared.
-- Seven mutants survive that change no port, by the arguments in
+- Seven mutants survive sign-off's top-level bench, by the arguments in
   `doc/verification.rst`. Mutant 2, new with release 1.1's RTL, runs the
-  job table's clock in every cycle, and was not rebuilt by hand.
+  job table's clock in every cycle; rebuilt by hand, it passes the ten
+  top-level runs, and the ring unit bench's idle gating check, added for it,
+  fails it in each of its three runs. Sign-off still counts it as a
+  survivor, since it draws against the top-level bench only.
+- The ECO route compares the checker's markers with release 1.0's by type,
+  nets and box, so a new violation exactly where release 1.0 already has a
+  marker of the same type between the same nets would not be seen; sign-off's
+  routing check and deck are what judge the result.
 - The 24 `status_quiet` flops of release 1.1 are plain flops off the scan
   chains, so a scan test can neither set nor observe them.
 - The route stage's hold repair costs setup at global route (+5.0 to
@@ -189,8 +194,8 @@ short-reset variants on release 1.1's RTL, the front-end and SRAM unit
 benches, sign-off's lock, design, bench, coverage and mutants checks on
 release 1.1's RTL, the flow through global placement with the floorplan and
 scan check, and the early sign-off of that database. A run on commit
-`d8f83f1` from a fresh clone with an empty HOME passed in 31 minutes, beside
-the two sign-off runs.
+`eba7078` from a fresh clone with an empty HOME passed in 11 minutes, beside
+run 10's ECO stages.
 
 ## Layout of the repository
 
@@ -223,14 +228,14 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `bash .ci/run` | the CI test: `make ci` |
 | `make ci` | vectors up to date, the ring unit bench and both short-reset variants on release 1.1's RTL, the front-end and SRAM unit benches, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1's RTL, the flow through global placement, `signoff run --early` on it, and the floorplan check |
 | `make final` | release 1.0: synthesis, floorplan, grid, placement with scan stitching, clock trees, routing, the ECO stage, fill, GDS, LEF, netlist and SPEF in `build/flow`; each stage is redone when its inputs' content changes |
-| `make eco-final` | release 1.1 in `build/eco`: the patched RTL and its synthesis, the gate edit on release 1.0's final database (`make eco-edit`), then the ECO, final and view stages |
+| `make eco-final` | release 1.1 in `build/eco`: the patched RTL and its synthesis, the gate edit on release 1.0's final database and its checked route (`make eco-edit`), then the ECO, final and view stages |
 | `make views` | Liberty views of release 1.0 at SS and FF (`BUILD=build/eco` for release 1.1) |
-| `make handoff FINAL_BUILD=build/eco HANDOFF_RUN=9` | the hand-off folder `build/handoff`: GDS, LEF, netlists, SPEF, Liberty, self-contained SDC of each mode, clock report and a manifest |
+| `make handoff FINAL_BUILD=build/eco HANDOFF_RUN=10` | the hand-off folder `build/handoff`: GDS, LEF, netlists, SPEF, Liberty, self-contained SDC of each mode, clock report and a manifest |
 | `make picture`, `make clock-report`, `make pin-map` | the layout picture, each clock's insertion delay and skew, the pin table |
 | `make ring-bench` | the ring node and job table unit bench with the crossing rules |
 | `make front-bench`, `make sram-bench` | the front-end unit bench against its cycle model, and the SRAM bench on the project's model and the kit's |
 | `make ring-short-reset`, `make ring-both-short-reset` | the ring unit bench's short core resets and short resets of both domains; `RING_RTL=rtl` runs them on release 1.0's RTL, where both fail crossing rule 8 |
-| `make signoff` | `make eco-final`, the own checks on `build/eco` and `signoff run signoff/ucix.toml`; `make signoff-record` also renews `runs/signoff.csv`; `make signoff-1.0` does the same for release 1.0 |
+| `make signoff` | `make eco-final`, the own checks on `build/eco` and `signoff run signoff/ucix.toml`, from an empty `build/` in about 2.5 hours; `make signoff-record` also renews `runs/signoff.csv`; `make signoff-1.0` does the same for release 1.0 |
 | `make own-checks` | scan shift and four-state netlist simulations, floorplan and utilization, SLVT share and clone report on the final database |
 | `make own-checks-bad` | each own check on a damaged input, where it must fail |
 | `tests/run_bench.sh [run ...]` | the testbench runs of `design.json` in Verilator |
