@@ -1,14 +1,3 @@
-"""ECO route of the nets that a functional ECO touched, on a routed database.
-
-Run without --round, the script is the driver. Round 1 routes the touched nets, which have
-no wires, and the neighbours whose wires cross a new cell, in a scratch copy of the block
-that holds every other wire. The router's own checker (drt::check_drc) then reads the
-result and the start database over the same window, and every marker that the start
-database does not have names its nets: those are routed again, together, in the next
-round, until no marker is new or the rounds run out, which fails the stage.
-
-Run with --round, the script is one routing round (the worker).
-"""
 import argparse
 import json
 import os
@@ -315,7 +304,6 @@ def worker():
 
 
 def check(db, window, report):
-    """The router's checker over the window; a marker is (type, sources, box)."""
     script = report.replace(".rpt", ".tcl")
     with open(script, "w") as out:
         out.write(f"read_db {db}\nset_thread_count {args.threads}\n"
@@ -345,6 +333,11 @@ def union(a, b):
     return (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
 
 
+# rounds
+# The scratch router does not hold its new wires to corner spacing against the special wires
+# of the held nets, so each round is read back by the router's checker, and the nets of every
+# marker that the database before the ECO lacks are routed again, as regular nets, in the
+# next round.
 def driver():
     if not args.base:
         raise SystemExit("eco_route: --base is needed")
@@ -358,6 +351,7 @@ def driver():
     base = []
     reroute = None
     for k in range(1, args.rounds + 1):
+        # one round
         out = f"{stem}_r{k}.odb"
         info = f"{rpt_stem}_r{k}.json"
         cmd = OPENROAD + ["-python", me, "--round", str(k), "--db", db, "--nets", args.nets if k == 1 else os.devnull,
@@ -371,6 +365,7 @@ def driver():
         if window != base_window:
             base = check(args.base, window, f"{rpt_stem}_base.rpt")
             base_window = window
+        # markers against the start
         markers = check(out, window, f"{rpt_stem}_r{k}_check.rpt")
         new = sorted((Counter(markers) - Counter(base)).elements())
         gone = sorted((Counter(base) - Counter(markers)).elements())
@@ -391,6 +386,8 @@ def driver():
         with open(reroute, "w") as out_file:
             out_file.write("".join(f"{n}\n" for n in sorted(nets)))
     shutil.copyfile(db, args.out)
+
+    # report
 
     first = rounds[0]
     dbu = first["dbu"]
