@@ -210,7 +210,7 @@ typical-only model and are estimates.
      - 0 router markers in the ECO route; 13 corner-spacing violations in sign-off's routing check; 26 M4.W.5 and 1 M3.S.6 in sign-off's deck
      - 117,571 cells, 14,589 of cells
    * - :doc:`run10`
-     - release 1.1 from a clean checkout in one ``make signoff-record``; ECO route checked against release 1.0
+     - release 1.1 from a clean checkout in one ``make signoff-record``, repeated by one ``make signoff``; ECO route checked against release 1.0
      - +6.4 at SS, sign-off
      - 0
      - +0.5 at FF, +11.3 at SS, sign-off

@@ -11,8 +11,8 @@ and sign-off. ``make signoff-record`` is the ``signoff`` target with
 ``signoff run signoff/ucix.toml --release`` ran beside its sign-off on the
 same database. Every stage ran with 4 threads and 12 for the router, as in
 run 9. Slack is at SS for setup and FF for hold unless the row says
-otherwise. The commits after ``a1712b2`` change the ring unit bench and the
-documents only, not an input of the build.
+otherwise. A plain ``make signoff`` in a fresh clone of the commit that
+records the run repeated it (below).
 
 The ECO route's check
 =====================
@@ -213,13 +213,31 @@ on both runs' views), and the GDS stream drew 807,282 wire segments and
 177,648 patches (807,276 and 177,659 in run 9). ``make picture`` drew a
 layout picture equal, byte for byte, to run 9's.
 
+One ``make signoff``
+====================
+
+``make signoff``, without ``--record``, ran in a fresh clone of commit
+``5f9e959`` (this record and the renewed ``runs/signoff.csv``) with an empty
+``build/``, alone on the machine, from 22:11 to 00:10 UTC (1 h 59 min, exit
+code 0). Release 1.0's and release 1.1's final DEFs are byte for byte those
+of the record run above, and every sign-off figure is the same but for the
+RTL simulation's time. The own checks passed as above.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN ucix (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, levels, faults
+
+The route stage took 42.4 min and the ECO route 12.4 min in this run.
+
 CI
 ==
 
 ``bash .ci/run`` with an empty ``HOME`` in a fresh clone of commit
 ``eba7078`` (the ring unit bench's idle gating check, after ``a1712b2``) and
 an empty ``build/`` passed in 11 min, from 21:17 to 21:28, beside the ECO
-stages of this run.
+stages of this run, and on commit ``0ac3ed2`` in 10 min, from 23:27 to
+23:37.
 
 Not run or not checked
 ======================
@@ -230,4 +248,7 @@ would not see a new violation that lies exactly where release 1.0 already has
 a marker of the same type between the same nets. Release 1.0 was not signed
 off again; its figures are run 8's, and its database here is byte for byte
 run 9's rebuild. The ECO route's parser of the checker's report was not tried
-on a damaged report.
+on a damaged report. Commit ``1ddd21d`` changed comments in
+``flow/eco_route.py`` after both builds. It renews the ECO stage's input
+record, so a build at a later commit routes the ECO again, with no statement
+changed, and that build was not run.

@@ -52,8 +52,10 @@ and the nets of every marker that release 1.0 does not have are routed
 again, until none is new (four rounds in run 10). The flow's ECO, final and
 view stages then run on the result in `build/eco`. `make signoff` does all
 of this in one command from an empty `build/` and then signs off release
-1.1 with the own checks beside it; run 10 did so (as `make
-signoff-record`) in 2 h 25 min. The hand-off folder of release 1.1
+1.1 with the own checks beside it. Run 10 did so as `make signoff-record`
+in 2 h 25 min, and a plain `make signoff` in a fresh clone of commit
+`5f9e959` repeated it in 1 h 59 min, with the same DEFs and figures and
+SIGNOFF OPEN (29 passed, the record check among them). The hand-off folder of release 1.1
 (`make handoff FINAL_BUILD=build/eco HANDOFF_RUN=10`, manifest at commit
 `a1712b2`, not dirty) holds its GDS, LEF abstract, netlists, SPEF, Liberty
 at SS and FF, the SDC of each mode and the clock report, and
@@ -120,7 +122,10 @@ drop, LVS, placement and the grid. The own checks passed on the release 1.1
 database (all eight scan chains flush, the four-state simulation passes,
 SLVT 22.9%, no clone with negative slack, the floorplan check passes).
 `signoff run signoff/ucix.toml --release` beside it gave SIGNOFF FAIL with
-29 passed and DRC failed.
+29 passed and DRC failed. One `make signoff` in a fresh clone of commit
+`5f9e959`, from 22:11 to 00:10, rebuilt the same DEFs and gave SIGNOFF OPEN
+with 29 passed, its record check passing against the renewed
+`runs/signoff.csv`.
 
 Release 1.1 is therefore closed but for the DRC item that release 1.0
 already had. Its ECO route is checked with the router's own checker against
@@ -194,8 +199,7 @@ short-reset variants on release 1.1's RTL, the front-end and SRAM unit
 benches, sign-off's lock, design, bench, coverage and mutants checks on
 release 1.1's RTL, the flow through global placement with the floorplan and
 scan check, and the early sign-off of that database. A run on commit
-`eba7078` from a fresh clone with an empty HOME passed in 11 minutes, beside
-run 10's ECO stages.
+`0ac3ed2` from a fresh clone with an empty HOME passed in 10 minutes.
 
 ## Layout of the repository
 
