@@ -10,8 +10,8 @@ ECO_BUILD = build/eco
 export FLOW_BUILD = $(BUILD)
 export DESIGN_TOP LANES RTL_FILES TECH_LEF CELL_LEFS SRAM_MASTER SRAM_LEF SRAM_LIB MAKE_TRACKS SET_RC
 export SLOW_LIBS FAST_LIBS THREADS CLOCK_PERIOD_PS FLOP_LIB MAP_VTS DONT_USE TIE_HIGH TIE_LOW BUFFER
-export SCAN_CHAINS LOCKUP_MASTER SCAN_OUT_GATE DIE_WIDTH DIE_HEIGHT ASPECT_RATIO UTILIZATION SITE TAP_MASTER TAP_DISTANCE SRAM_HALO
-export PLACE_DENSITY SRAM_READ_BUFFER SLEW_MARGIN SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_TOP_LAYER
+export FLOORPLAN SCAN_CHAINS LOCKUP_MASTER SCAN_OUT_GATE DIE_WIDTH DIE_HEIGHT ASPECT_RATIO UTILIZATION SITE TAP_MASTER TAP_DISTANCE SRAM_HALO
+export SRAM_CHANNEL PLACE_DENSITY GLOBAL_PLACE_SKIP_IO SRAM_READ_BUFFER SLEW_MARGIN SIGNAL_LAYERS CLOCK_LAYERS SUPPLY_TOP_LAYER
 
 YOSYS = yosys
 OPENROAD = openroad -no_splash -exit
@@ -34,11 +34,11 @@ views: $(BUILD)/$(DESIGN_TOP)_slow.lib $(BUILD)/$(DESIGN_TOP)_fast.lib
 FLOW_SDC = constraints/flow.sdc constraints/block.sdc
 # Each stage is redone when the hash of its inputs changes, not when their dates do.
 INPUTS_synth = $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scan_replace.tcl
-INPUTS_floorplan = $(BUILD)/synth.odb flow/floorplan.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_floorplan = $(BUILD)/synth.odb $(FLOORPLAN_SCRIPT) flow/corners.tcl $(FLOW_SDC)
 INPUTS_pdn = $(BUILD)/floorplan.odb flow/pdn.tcl
 INPUTS_global_place = $(BUILD)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/corners.tcl $(FLOW_SDC)
-INPUTS_place = $(BUILD)/global_place.odb flow/place.tcl flow/corners.tcl $(FLOW_SDC)
-INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/clone.tcl flow/clock_balance.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_place = $(BUILD)/global_place.odb flow/place.tcl flow/sram_access.tcl flow/corners.tcl $(FLOW_SDC)
+INPUTS_cts = $(BUILD)/place.odb flow/cts.tcl flow/sram_access.tcl flow/clone.tcl flow/clock_balance.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_route = $(BUILD)/cts.odb flow/route.tcl flow/sram_access.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/eco_vt.tcl flow/eco_apply.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl scripts/def_to_gds.py $(FLOW_SDC)
@@ -62,8 +62,9 @@ $(BUILD)/synth.odb: $(BUILD)/synth.inputs
 	$(YOSYS) -q -l $(BUILD)/synth.log -c flow/synth.tcl
 	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(BUILD)/scan_replace.log
 
+SCRIPT_floorplan = $(FLOORPLAN_SCRIPT)
 $(BUILD)/%.odb: $(BUILD)/%.inputs
-	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(BUILD)/$*.log
+	$(OPENROAD) $(or $(SCRIPT_$*),flow/$*.tcl) 2>&1 | tee $(BUILD)/$*.log
 
 # The ECO's flavour swaps go into the database that the stage wrote before extraction.
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
@@ -110,6 +111,29 @@ sram-trial:
 	$(OPENROAD) flow/sram_trial.tcl 2>&1 | tee $(FLOW_BUILD)/floorplan.log
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/pdn.log
 	$(OPENROAD) flow/sram_trial_route.tcl 2>&1 | tee $(FLOW_BUILD)/route.log
+
+# upright sram routing trial
+# Two upright SRAMs face each other across one pin channel. The router's check runs again on
+# a fresh read, and the database is streamed as for the final stage, for sign-off's routing
+# and drc checks. Global placement then runs again with ports standing in for the SRAM pins.
+TRIAL_UPRIGHT_BUILD = $(UPRIGHT_BUILD)/sram_trial
+.PHONY: sram-trial-upright
+sram-trial-upright: export FLOW_BUILD = $(TRIAL_UPRIGHT_BUILD)
+sram-trial-upright: export TRIAL_ORIENTATION = upright
+sram-trial-upright:
+	mkdir -p $(FLOW_BUILD)
+	$(OPENROAD) flow/sram_trial.tcl 2>&1 | tee $(FLOW_BUILD)/floorplan.log
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/pdn.log
+	$(OPENROAD) flow/sram_trial_route.tcl 2>&1 | tee $(FLOW_BUILD)/route.log
+	$(OPENROAD) flow/sram_trial_check.tcl 2>&1 | tee $(FLOW_BUILD)/check.log
+	printf '{"top": "sram_trial", "files": ["%s"]}\n' $(FLOW_BUILD)/sram_trial.v > $(FLOW_BUILD)/design.json
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(FLOW_BUILD)/final.lyt \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --reference-dir $(FLOW_BUILD)
+	$(OPENROAD) -python scripts/def_to_gds.py --odb $(FLOW_BUILD)/final.odb --def $(FLOW_BUILD)/final.def \
+	    --tech $(FLOW_BUILD)/final.lyt --top sram_trial --gds $(CELL_GDS) --allow-empty '$(SRAM_MASTER)' \
+	    --out $(FLOW_BUILD)/final.gds 2>&1 | tee $(FLOW_BUILD)/final_gds.log
+	for pins in sram real master; do \
+	    TRIAL_PINS=$$pins $(OPENROAD) flow/sram_trial_placer.tcl 2>&1 | tee $(FLOW_BUILD)/placer_$$pins.log || exit 1; done
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -201,7 +225,7 @@ own-checks-bad: $(BUILD)/final.odb
 # release 1.0's database.
 define run_signoff
 	@mkdir -p $(2)/checks
-	@$(MAKE) --no-print-directory BUILD=$(2) CHECKS=$(2)/checks own-checks > $(2)/checks/own_checks.log 2>&1 & checks=$$!; \
+	@$(MAKE) --no-print-directory BUILD=$(2) CHECKS=$(2)/checks $(4) own-checks > $(2)/checks/own_checks.log 2>&1 & checks=$$!; \
 	signoff run $(1) --out build/signoff/$(3) $(SIGNOFF_ARGS); verdict=$$?; \
 	wait $$checks; own=$$?; \
 	grep -E '^(scan_shift|four_state|vt_share|check_clones|check_floorplan|own checks)' $(2)/checks/own_checks.log; \
@@ -248,11 +272,15 @@ eco-rtl: $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth/synth.v
 eco-edit: $(ECO_BUILD)/route.odb
 
+define patch_rtl
+	rm -rf $(@D)/rtl
+	cp -r rtl $(@D)/rtl
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch; done
+	sed 's|"rtl/|"$(@D)/rtl/|' design.json > $@
+endef
+
 $(ECO_BUILD)/design.json: $(ECO_STAGE)/rtl.inputs
-	rm -rf $(ECO_BUILD)/rtl
-	cp -r rtl $(ECO_BUILD)/rtl
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < $$patch; done
-	sed 's|"rtl/|"$(ECO_BUILD)/rtl/|' design.json > $@
+	$(patch_rtl)
 
 # the fixed RTL, synthesized as release 1.0's was, for the equivalence proof
 $(ECO_BUILD)/synth/synth.v: $(ECO_STAGE)/synth.inputs
@@ -275,5 +303,30 @@ $(ECO_BUILD)/route.odb: $(ECO_STAGE)/edit.inputs
 
 eco-final: $(ECO_BUILD)/route.odb $(ECO_BUILD)/synth/synth.v
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) final views
+
+# release 2.0
+# The derivative patches rtl/ as release 1.1 does and runs every stage of the flow on it in
+# build/upright, with the upright floorplan's settings (flow/upright.mk).
+upright = $(MAKE) --no-print-directory FLOORPLAN=upright BUILD=$(UPRIGHT_BUILD)
+
+$(UPRIGHT_BUILD)/change/rtl.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_eco_rtl) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(UPRIGHT_BUILD)/design.json: $(UPRIGHT_BUILD)/change/rtl.inputs
+	$(patch_rtl)
+
+.PHONY: upright-rtl signoff-upright signoff-upright-record
+upright-rtl: $(UPRIGHT_BUILD)/design.json
+
+upright-%: $(UPRIGHT_BUILD)/design.json
+	$(upright) $*
+
+signoff-upright: upright-final upright-views
+	$(call run_signoff,signoff/ucix_upright.toml,$(UPRIGHT_BUILD),upright,FLOORPLAN=upright)
+
+signoff-upright-record: SIGNOFF_ARGS = --record
+signoff-upright-record: signoff-upright
 
 include flow/handoff.mk

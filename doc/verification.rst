@@ -338,6 +338,24 @@ each of the three runs of ``make ring-bench`` fails. Sign-off draws its
 mutants against the top-level bench only, so its figure still counts mutant 2
 as a survivor.
 
+The idle gating check cannot move into the top-level bench. A copy of that
+bench that counts the rising edges of ``u_table.table_clk`` over 64 idle ring
+cycles at the end of each run was tried outside the repository, on release
+1.1's RTL and on the copy of mutant 2. In sign-off's bench check the table's
+clock ran in 21 of 355 to 358 core cycles in every run on the release, and in
+all of them on mutant 2, where each of the ten runs failed (``job table clock
+not gated while idle, 355 edges in 355 core cycles`` in ``sizes``). The rest
+of sign-off refuses the copy. The design check fails on the name inside
+``dut`` (``bench/inside``). The mutant check builds the bench against a
+flattened netlist of the RTL, which has no ``u_table``, and stops with ``the
+bench does not build``, so the draw cannot count such a check. Gate
+simulation flattens both netlists as well and renames their internal nets,
+and Verilator gives the same error when the copy is built against them.
+The gating check therefore runs on the RTL only, in the ring unit bench.
+Sign-off's draw on the repository as it stands (``signoff run
+signoff/ucix.toml --only mutants,coverage --out build/signoff/gating_mutants``)
+still gives 27 of 30 and 16 of 20, with mutant 2 among the seven survivors.
+
 Each mutant was also rebuilt by hand in a copy of the RTL outside the
 repository and run through all ten runs. The copy of mutant 95 fails
 ``back_to_back`` and passes the other nine. The copies of the other six pass
@@ -377,8 +395,8 @@ first subcarrier of a symbol.
        few cycles sooner, and the first copy after the resets can come that
        much earlier. The interface gives no exact time for that copy, so the
        top-level bench cannot tell the two apart. Otherwise a free-running
-       clock costs only power. The ring unit bench's idle gating check fails
-       on it (above).
+       clock costs only power. The ring unit bench's idle gating check,
+       which runs on the RTL only, fails on it (above).
    * - 6
      - ``rtl/ucix_input.sv`` line 86, ``lookup_wait`` reset to 1
      - ``port_valid`` is still 0 in the first cycle after a core reset, so no

@@ -1,6 +1,7 @@
 source flow/corners.tcl
 source flow/clone.tcl
 source flow/clock_balance.tcl
+source flow/sram_access.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/place.odb
 read_constraints constraints/flow.sdc
@@ -62,10 +63,7 @@ foreach inst [$block getInsts] {
         $pin disconnect
         $pin connect $net
     }
-    lassign [$pin getAvgXY] found x y
-    set box [$inst getBBox]
-    set gap [ord::microns_to_dbu [expr {$::env(SRAM_HALO) + 0.27}]]
-    $buffer setLocation $x [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $gap : [$box yMax] + $gap}]
+    $buffer setLocation {*}[sram_pin_outside $pin]
     $buffer setPlacementStatus PLACED
 }
 puts "cts: $sram_buffers sram clock buffers"

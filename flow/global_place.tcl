@@ -12,7 +12,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 
 # global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+if {$::env(GLOBAL_PLACE_SKIP_IO)} {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+} else {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
 
 # scan chains
 source flow/scan_stitch.tcl

@@ -29,7 +29,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # sram grids
-# A turned SRAM's M4 supply stripes run along M5, so M6 straps join them by stacked vias instead.
+# A turned SRAM's M4 supply stripes run along M5, so M6 straps join them by stacked vias
+# instead. An upright SRAM's stripes run along M4, and M5 straps cross them.
 # The core grid is cut around each SRAM grid's halo. At the full row halo, the rail of the
 # row next to an SRAM's long edge lies on the cut and met no M5 strap (a drop of 26.5% in
 # run 5), so the grid halo is half the row halo.
@@ -38,8 +39,15 @@ foreach sram [[ord::get_db_block] getInsts] {
     set name [$sram getName]
     set pattern "^[regsub -all {\W} $name {\\&}]\$"
     define_pdn_grid -name sram_$name -macro -instances [list $pattern] -voltage_domains CORE -halo [expr {$::env(SRAM_HALO) / 2}] -grid_over_boundary
-    add_pdn_stripe -grid sram_$name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-    add_pdn_connect -grid sram_$name -layers {M4 M6}
+    if {[$sram getOrient] in {R0 MY MX R180}} {
+        add_pdn_stripe -grid sram_$name -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+        add_pdn_stripe -grid sram_$name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+        add_pdn_connect -grid sram_$name -layers {M4 M5}
+        add_pdn_connect -grid sram_$name -layers {M5 M6}
+    } else {
+        add_pdn_stripe -grid sram_$name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+        add_pdn_connect -grid sram_$name -layers {M4 M6}
+    }
     add_pdn_connect -grid sram_$name -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/sram_access.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/global_place.odb
 read_constraints constraints/flow.sdc
@@ -19,8 +20,6 @@ set read_buffers 0
 set held {}
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} continue
-    set box [$sram getBBox]
-    set gap [ord::microns_to_dbu [expr {$::env(SRAM_HALO) + 0.27}]]
     foreach iterm [$sram getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
@@ -34,8 +33,7 @@ foreach sram [$block getInsts] {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $data
-        lassign [$iterm getAvgXY] found x y
-        $buffer setLocation $x [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $gap : [$box yMax] + $gap}]
+        $buffer setLocation {*}[sram_pin_outside $iterm]
         $buffer setPlacementStatus PLACED
         lappend held $buffer $net
     }

@@ -41,6 +41,9 @@ SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # floorplan
 # The outline is the specification's, derived at 53% utilization from the frozen netlist.
+# FLOORPLAN=upright selects release 2.0's floorplan (flow/upright.mk).
+FLOORPLAN ?= release
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
 DIE_WIDTH = 513.0
 DIE_HEIGHT = 128.25
 ASPECT_RATIO = 4
@@ -52,6 +55,9 @@ SRAM_HALO = 2.16
 
 # placement
 PLACE_DENSITY = 0.55
+# Release 1.0's global placement leaves the ports out, which cost the output registers their
+# pull to the m_axis pins (runs/floorplan_pull.rst).
+GLOBAL_PLACE_SKIP_IO = 1
 SRAM_READ_BUFFER = BUFx4_ASAP7_75t_R
 # percent of the slew limit kept free by every repair_design
 # Run 6 with 20: extracted slews reached 1.29 times the repair target at SS and 1.40 at FF
@@ -115,3 +121,5 @@ FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+include flow/upright.mk

@@ -36,7 +36,8 @@ proc sram_access_path {iterm} {
 }
 
 # temporary terminals
-# A turned fakeram7 has its M4 pins on a horizontal edge under its M4 obstruction, and the
+# An upright fakeram7 has its pins on a vertical edge, where the router enters them along M4
+# unaided. A turned fakeram7 has its M4 pins on a horizontal edge under its M4 obstruction, and the
 # detailed router tries only vias that stay inside the macro, so it finds no access point.
 # Each pin's net is therefore routed to a temporary terminal just outside the pin, which
 # close_sram_pins replaces by a stub: M4 straight out of the pin at pin width, a V4 with its
@@ -49,6 +50,7 @@ proc open_sram_pins {master} {
     set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
+        if {[$inst getOrient] in {R0 MY MX R180}} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -101,4 +103,15 @@ proc close_sram_pins {{draw 1}} {
         $encoder end
     }
     return $count
+}
+
+# a place just outside the pin's edge of the SRAM, clear of the row halo
+proc sram_pin_outside {iterm} {
+    set box [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set gap [ord::microns_to_dbu [expr {$::env(SRAM_HALO) + 0.27}]]
+    lassign [$iterm getAvgXY] found x y
+    if {[$pin xMin] == [$box xMin]} { return [list [expr {[$box xMin] - $gap}] $y] }
+    if {[$pin xMax] == [$box xMax]} { return [list [expr {[$box xMax] + $gap}] $y] }
+    return [list $x [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $gap : [$box yMax] + $gap}]]
 }

@@ -19,24 +19,30 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { puts "trial: [$net getName] has no wire" }
 }
 
-# supply vias on the sram's M4 stripes
-set sram [$block findInst u_sram]
-foreach net_name {VDD VSS} {
-    set cuts 0
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia]} continue
-            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-            if {[[$via getBottomLayer] getName] ne "M4"} continue
-            foreach geometry [[$sram findITerm $net_name] getGeometries] {
-                lassign $geometry layer stripe
-                if {[$sbox xMin] >= [$stripe xMin] && [$sbox xMax] <= [$stripe xMax] && [$sbox yMin] >= [$stripe yMin] && [$sbox yMax] <= [$stripe yMax]} {
-                    incr cuts
-                    break
+# supply vias on each sram's M4 stripes
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} continue
+    foreach net_name {VDD VSS} {
+        set stripes [lmap geometry [[$sram findITerm $net_name] getGeometries] {lindex $geometry 1}]
+        set counts [lrepeat [llength $stripes] 0]
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[[$via getBottomLayer] getName] ne "M4"} continue
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                set index 0
+                foreach stripe $stripes {
+                    if {$x >= [$stripe xMin] && $x <= [$stripe xMax] && $y >= [$stripe yMin] && $y <= [$stripe yMax]} {
+                        lset counts $index [expr {[lindex $counts $index] + 1}]
+                        break
+                    }
+                    incr index
                 }
             }
         }
+        puts "trial: [tcl::mathop::+ {*}$counts] $net_name vias on [$sram getName]'s [llength $stripes] M4 stripes, at least [tcl::mathfunc::min {*}$counts] on each"
     }
-    puts "trial: $cuts $net_name vias on the sram's M4 stripes"
 }
 write_db $build/route.odb

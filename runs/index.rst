@@ -217,6 +217,14 @@ typical-only model and are estimates.
      - 0
      - 0 new checker markers in the ECO route; 0 in sign-off's routing check; 26 M4.W.5 in sign-off's deck
      - 117,571 cells, 14,589 of cells
+   * - :doc:`sram_trial_upright`, trial
+     - detailed route of two upright SRAMs, sign-off routing and drc
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers on a fresh read; 0 in sign-off's routing check; 0 M4.W.5 and no judged rule in sign-off's deck
+     - two SRAMs
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

@@ -50,23 +50,41 @@ check {$utilization >= $::env(UTILIZATION) - 0.01 && $utilization <= $::env(UTIL
     [format "utilization %.1f%% with cells, taps and SRAMs, sized for %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION)}]]
 
 # srams
-# Each lies on its side inside the core, overlaps no other, and has its pins on M5 tracks.
+# Each lies inside the core and overlaps no other. In release 1.x it lies on its side with
+# its pins on M5 tracks. In the upright floorplan it stands with its pin edge toward the
+# centre, bank 0 west (MY) and bank 1 east (R0), with its pins on M4 tracks.
 check {[llength $srams] == 6} "[llength $srams] SRAMs"
-set m5 [$tech findLayer M5]
-lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_step
+set upright [expr {$::env(FLOORPLAN) eq "upright"}]
+set track_layer [$tech findLayer [expr {$upright ? "M4" : "M5"}]]
+if {$upright} {
+    lassign [[$block findTrackGrid $track_layer] getGridPatternY 0] track_origin track_count track_step
+} else {
+    lassign [[$block findTrackGrid $track_layer] getGridPatternX 0] track_origin track_count track_step
+}
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach inst $srams {
     set name [$inst getName]
     set box [$inst getBBox]
-    check {[$inst getOrient] in {R90 R270 MXR90 MYR90}} "$name lies on its side ([$inst getOrient])"
+    if {$upright} {
+        set west [expr {([$box xMin] + [$box xMax]) / 2 < $die_centre}]
+        set pin [[$inst findITerm {rd_out[0]}] getBBox]
+        set facing [expr {$west ? [$pin xMax] == [$box xMax] : [$pin xMin] == [$box xMin]}]
+        set bank [expr {[regexp {bank\\?\[1\\?\]} $name] ? 1 : 0}]
+        check {[$inst getOrient] eq ($west ? "MY" : "R0") && $facing && $bank == !$west} \
+            "$name stands upright ([$inst getOrient]) in the [expr {$west ? "west" : "east"}] columns, pins toward the centre"
+    } else {
+        check {[$inst getOrient] in {R90 R270 MXR90 MYR90}} "$name lies on its side ([$inst getOrient])"
+    }
     check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is fixed"
     check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} "$name inside the core"
     set off_track 0
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set pin [$iterm getBBox]
-        if {(([$pin xMin] + [$pin xMax]) / 2 - $m5_origin) % $m5_step != 0} { incr off_track }
+        set centre [expr {$upright ? ([$pin yMin] + [$pin yMax]) / 2 : ([$pin xMin] + [$pin xMax]) / 2}]
+        if {($centre - $track_origin) % $track_step != 0} { incr off_track }
     }
-    check {$off_track == 0} "$name signal pins on M5 tracks ($off_track off)"
+    check {$off_track == 0} "$name signal pins on [$track_layer getName] tracks ($off_track off)"
     set overlaps {}
     foreach other $srams {
         if {$other eq $inst} continue
@@ -159,6 +177,46 @@ foreach inst $srams {
         check {$stripes > 0 && $bare == 0} "[$inst getName] $net_name: $total vias on $stripes M4 stripes, $bare stripes with fewer than two"
     }
 }
+
+# row supplies
+# Every row piece must reach the straps through an M2 via of each supply. A piece in a
+# channel narrower than the strap pitch can miss every strap pair.
+set bare_rows 0
+set row_pieces 0
+foreach net_name {VDD VSS} {
+    set m2_vias($net_name) {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+            if {[[$via getBottomLayer] getName] ne "M2"} continue
+            lappend m2_vias($net_name) [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+        }
+    }
+}
+foreach row [$block getRows] {
+    incr row_pieces
+    set box [$row getBBox]
+    set missing {}
+    foreach net_name {VDD VSS} {
+        set found 0
+        foreach cut $m2_vias($net_name) {
+            lassign $cut x0 x1 y0 y1
+            if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y1 >= [$box yMin] && $y0 <= [$box yMax]} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} { lappend missing $net_name }
+    }
+    if {[llength $missing]} {
+        incr bare_rows
+        if {$bare_rows <= 10} {
+            puts [format "  row %s at x %.3f to %.3f, y %.3f has no M2 via of %s" [$row getName] [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] $missing]
+        }
+    }
+}
+check {$row_pieces > 0 && $bare_rows == 0} "$row_pieces row pieces, $bare_rows without an M2 via of each supply"
 
 # pin sides
 set sides {

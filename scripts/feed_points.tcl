@@ -1,9 +1,14 @@
-# Prints the [power] sources of signoff/ucix.toml: one feed point on every M9 strap of each
-# supply, in two rows at a quarter and three quarters of the die's height.
+# Prints the [power] sources of a sign-off configuration: one feed point on every M9 strap of
+# each supply, in FEED_ROWS rows (two for release 1.x, at a quarter and three quarters of the
+# die's height) spread evenly over the height.
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/pdn.odb"}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set rows [list [expr {[$die yMin] + [$die dy] / 4}] [expr {[$die yMin] + 3 * [$die dy] / 4}]]
+set row_count [expr {[info exists ::env(FEED_ROWS)] ? $::env(FEED_ROWS) : 2}]
+set rows {}
+for {set row 0} {$row < $row_count} {incr row} {
+    lappend rows [expr {[$die yMin] + (2 * $row + 1) * [$die dy] / (2 * $row_count)}]
+}
 
 foreach name {VDD VSS} {
     set points {}
