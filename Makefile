@@ -206,7 +206,7 @@ vt-share: $(BUILD)/final.odb
 
 clone-check: $(BUILD)/final.odb
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_clones.py $(BUILD)/clones.rpt 2>&1 | tee $(CHECKS)/clones.log
+	python3 scripts/check_clones.py $(BUILD)/clones.rpt --span $(CLONE_SPAN) --slack $(CLONE_SLACK) 2>&1 | tee $(CHECKS)/clones.log
 
 OWN_CHECKS = scan-shift four-state vt-share clone-check
 own-checks: $(BUILD)/final.odb

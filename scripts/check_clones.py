@@ -14,6 +14,8 @@ SLACKS = ("setup SS", "setup FF", "hold SS", "hold FF")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", type=Path, nargs="?", default=Path("build/flow/clones.rpt"))
+    parser.add_argument("--span", type=float, required=True, help="CLONE_SPAN of the flow, in um")
+    parser.add_argument("--slack", type=float, required=True, help="CLONE_SLACK of the flow, in ps")
     arguments = parser.parse_args()
 
     if not arguments.report.is_file():
@@ -28,8 +30,18 @@ def main():
     current = None
     for number, line in enumerate(lines[1:], start=2):
         if match := REGISTER.match(line):
-            name, _, _, loads, _, *slacks = match.groups()
+            name, _, _, loads, reach, *slacks = match.groups()
             current = registers[name] = {"loads": int(loads), "listed": 0}
+            ends = reach.split("-")
+            try:
+                span = float(ends[1]) - float(ends[0])
+                setup = float(slacks[0])
+            except (IndexError, ValueError):
+                problems.append(f"{name}: loads x {reach!r} or setup SS {slacks[0]!r} not understood")
+            else:
+                # a bit that the flow should have cloned and did not
+                if span > arguments.span and setup < arguments.slack:
+                    problems.append(f"{name}: loads over {span:.1f} um at {setup} ps of setup slack, not cloned")
             for kind, value in zip(SLACKS, slacks):
                 try:
                     slack = float(value)
@@ -52,8 +64,6 @@ def main():
     for name, entry in registers.items():
         if entry["loads"] == 0 or entry["listed"] != entry["loads"]:
             problems.append(f"{name}: {entry['loads']} loads counted, {entry['listed']} listed")
-    if summary is not None and summary == 0:
-        problems.append("no clone made")
 
     for problem in problems:
         print(f"  {problem}")

@@ -43,11 +43,14 @@ expect_failure floorplan env CHECK_DB=$odb UTILIZATION=0.30 $OPENROAD scripts/ch
 # SLVT share against a limit of 1%
 expect_failure vt_share env CHECK_DB=$odb SLVT_LIMIT=1 $OPENROAD scripts/vt_share.tcl
 
-# clone report with one negative slack, and one cut short
+# clone report with one negative slack, one cut short, and one bit spread wide but not cloned
+clone_limits="--span 60 --slack 150"
 awk 'NR == 2 { $6 = "-3.0" } { print }' $clones > $build/negative_clones.rpt
-expect_failure clones_slack python3 scripts/check_clones.py $build/negative_clones.rpt
+expect_failure clones_slack python3 scripts/check_clones.py $build/negative_clones.rpt $clone_limits
 head -n 3 $clones > $build/short_clones.rpt
-expect_failure clones_short python3 scripts/check_clones.py $build/short_clones.rpt
+expect_failure clones_short python3 scripts/check_clones.py $build/short_clones.rpt $clone_limits
+awk 'NR == 2 { $5 = "10.0-90.0"; $6 = "20.0" } { print }' $clones > $build/spread_clones.rpt
+expect_failure clones_spread python3 scripts/check_clones.py $build/spread_clones.rpt $clone_limits
 
 # ECO flavour swaps: a swap that changes the cell's size, an unparsed line, and a change
 # that is not a flavour swap
