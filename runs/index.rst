@@ -225,10 +225,19 @@ typical-only model and are estimates.
      - 0
      - 0 router markers on a fresh read; 0 in sign-off's routing check; 0 M4.W.5 and no judged rule in sign-off's deck
      - two SRAMs
+   * - :doc:`run11`
+     - release 2.0, first build in the working checkout: upright SRAMs, sign-off
+     - +20.2 at SS, sign-off
+     - 0
+     - +9.6 at FF, +33.2 at SS, sign-off
+     - 0
+     - 0 in sign-off's routing check; 0 judged markers in sign-off's deck (137 of 684 windows)
+     - 121,346 cells, 14,599 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``
-stays at 2 and the lane area attempt of runs 2 and 3. The picture in
-``runs/layout.png`` is drawn by ``scripts/layout_picture.py`` from the final
-DEF of the run that the README names.
+stays at 2 and the lane area attempt of runs 2 and 3. The pictures in
+``runs/layout.png`` (release 1.1) and ``runs/layout_upright.png`` (release
+2.0) are drawn by ``scripts/layout_picture.py`` from the final DEF of the run
+that the README names.
 

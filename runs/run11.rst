@@ -99,3 +99,118 @@ of the unit's named cells and the centre of an SRAM's read data pins. The
 release 1.1 figures are the same on its placed and final databases. Release
 1.0's global placement report reads a WNS of -99,327.9 ps, which was not
 traced, so it is left out.
+
+Timing by stage
+===============
+
+``scripts/stage_timing.tcl`` reads a stage's database with each mode's
+sign-off constraints and reports the worst slack at both corners, on
+placement estimates for the placement and clock tree stages (ideal clocks at
+placement) and on freshly extracted parasitics for the route stage. It
+applies no derate, so it reads a little better than sign-off. The final row
+is sign-off's own, with 5% derates. Release 1.1's stages are those of its
+release 1.0 database (run 10), which the ECO did not touch apart from the
+edit.
+
+.. list-table:: Worst slack in ps, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - stage
+     - release 1.1, func setup / hold
+     - release 1.1, shift setup / hold
+     - release 2.0, func setup / hold
+     - release 2.0, shift setup / hold
+   * - placement (ideal clocks)
+     - -14.5 / 11.1
+     - +641.6 / 11.1
+     - +7.2 / -6.0
+     - +784.0 / 11.4
+   * - clock tree
+     - +5.6 / 6.3
+     - +645.8 / 15.1
+     - +14.0 / 21.4
+     - +795.6 / 24.5
+   * - detailed route, before the ECO stage
+     - -78.1 / 0.5
+     - +636.6 / 15.2
+     - -36.4 / 11.2
+     - +798.6 / 25.0
+   * - sign-off
+     - +6.4 / 0.5
+     - +636.6 / 0.9
+     - +20.2 / 9.6
+     - +748.2 / 11.4
+
+The hold margin of the clock tree and route stages is 25 ps
+(``CTS_HOLD_MARGIN``, ``ROUTE_HOLD_MARGIN``), from release 1.1's 15 ps and
+the 14.5 ps that it lost between placement estimates and extraction. The
+route stage chains what its repair leaves short at the endpoint pins to the
+same margin (``ROUTE_HOLD_LEFTOVER``). The clock tree stage added 12,184
+hold buffers and stopped short of the margin on scan paths
+(``RSZ-0064``, worst 1.1 ps on ``u_ring.refused_count[7]/SI`` on placement
+estimates). The route stage found 1,940 endpoints short on global-route
+parasitics and added 3,454 buffers. At global route, setup read -30.0 ps
+(release 1.1's run 8: -95.8 ps). The ECO stage's flavour swaps (42 cells, no
+cell added or moved) took setup to +20.2 ps, and sign-off measured +9.6 ps of
+hold at FF in ``func``, against release 1.1's +0.5 ps.
+
+Route
+=====
+
+Global routing had no overflow, with M2 at 24.5% and M3 at 19.2% of their
+resources. The detailed router went from 19,063 violations after its first
+pass to 0, in 27.8 minutes with 12 threads and a peak of 41.5 GB, and the
+route stage took 36.0 minutes in all. No SRAM pin got an access terminal or
+a stub.
+
+.. code-block:: text
+
+   route: 0 sram pins given access terminals
+   [INFO DRT-0199]   Number of violations = 19063.
+   [INFO DRT-0199]   Number of violations = 0.
+   detailed route: 0 unrouted nets
+
+Sign-off
+========
+
+``make signoff-upright`` in the working checkout (commit ``71516b1`` with
+the docs changed) gave SIGNOFF FAIL with 28 checks passed. DRC passed with 0
+violations in 137 of the 684 windows, and routing with 0 violations. The
+record check failed because ``runs/signoff.csv`` had no row for
+``ucix_upright`` yet.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 827 s
+   PASS  slack        42 of 42 items passed, 956 s
+   PASS  ir           2 of 2 items passed, 1367 s
+   PASS  routing      6 of 6 items passed, 1941 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ucix_upright: run once with --record, and commit it
+   SIGNOFF FAIL ucix_upright (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Of the own checks, the scan shift passed through all eight chains, the
+four-state simulation and the SLVT share (18.6%) passed, and so did the
+floorplan check. The clone check failed on its rule that at least one clone
+was made:
+
+.. code-block:: text
+
+   check_clones: 46 registers, 0 clones, FAIL
+
+The flow clones a broadcast bit when its loads spread over more than 60 um
+(``CLONE_SPAN``) with less than 150 ps of setup slack (``CLONE_SLACK``). In
+release 2.0 the widest bit's loads span 42.1 um, so none needed a clone. The
+check now applies that criterion to every listed bit in place of the count
+(commit ``45a63f3``). Release 1.1's report passes it (widest 55.8 um), and a
+copy with one bit spread over 80 um at 20 ps of slack fails it, which
+``make own-checks-bad`` now tries (``clones_spread``).
+
+The clone report of release 2.0 lists each of the 46 broadcast bits with its
+loads and its slack at SS and FF. The worst are 34.8 ps of setup at SS
+(``u_back.active_modulation[1]``, 21 loads over 34.5 um) and 27.6 ps of hold
+at FF.
+
+A hand-off folder from this database (``make handoff FINAL_BUILD=build/upright
+HANDOFF=build/handoff_upright_run11 HANDOFF_RUN=11``) was written to try the
+targets on the derivative and is not the release's.

@@ -226,15 +226,23 @@ def main():
         text.halign = db.HAlign.HAlignLeft
         text.valign = valign
         top.shapes(label_layer).insert(text)
+    # A label's width follows the picture's scale, and the legend takes a second row when the
+    # first would run past the die.
+    margin = 4000
+    character = CHARACTER * (die.width() + 2 * margin) / 521000
     legend_y = die.bottom - 19000
     x = die.left
     for index, (name, _, _) in enumerate(UNITS):
+        width = 7000 + character * len(name)
+        if x + width > die.right:
+            x = die.left
+            legend_y -= 9000
         top.shapes(layers[index]).insert(db.Box(x, legend_y - 2500, x + 5000, legend_y + 2500))
         text = db.Text(name, db.Trans(db.Vector(x + 7000, legend_y)))
         text.halign = db.HAlign.HAlignLeft
         text.valign = db.VAlign.VAlignCenter
         top.shapes(label_layer).insert(text)
-        x += 7000 + CHARACTER * len(name) + 10000
+        x += round(width) + 10000
 
     # drawing
     view = lay.LayoutView()
@@ -263,7 +271,6 @@ def main():
     show(4, PIN_COLOUR)
     view.max_hier()
 
-    margin = 4000
     target = db.DBox(die.left * 0.001 - margin * 0.001, (legend_y - 5000) * 0.001,
                      die.right * 0.001 + margin * 0.001, (die.top + 4 * margin) * 0.001)
     height = round(args.width * target.height() / target.width())
