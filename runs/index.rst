@@ -233,6 +233,22 @@ typical-only model and are estimates.
      - 0
      - 0 in sign-off's routing check; 0 judged markers in sign-off's deck (137 of 684 windows)
      - 121,346 cells, 14,599 of cells
+   * - :doc:`run12`
+     - release 2.0 from a clean checkout in one ``make signoff-upright-record``; SIGNOFF PASS, and PASS with ``--release``
+     - +20.2 at SS, sign-off
+     - 0
+     - +9.6 at FF, +33.2 at SS, sign-off
+     - 0
+     - 0 in sign-off's routing check; 0 judged markers in sign-off's deck (137 of 684 windows)
+     - 121,346 cells, 14,599 of cells
+   * - :doc:`run13`
+     - releases 1.0 and 1.1 rebuilt from a clean checkout after the derivative's flow changes
+     - as run 10
+     - as run 10
+     - as run 10
+     - 0
+     - not run again; both final DEFs equal run 10's
+     - as run 10
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

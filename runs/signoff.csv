@@ -33,3 +33,20 @@ ucix-1.0,setup_slack_ns,0.006411
 ucix-1.0,synth_cells,102468
 ucix-1.0,timed_endpoints,19534
 ucix-1.0,wire_length_um,610438
+ucix_upright,bench_cycles,83991
+ucix_upright,bench_equalizer_latency_cycles,12
+ucix_upright,bench_latency_3240_cycles,13116
+ucix_upright,bench_symbol_interval_cycles,13116
+ucix_upright,cell_area_um2,14599.4
+ucix_upright,core_area_um2,63424.8
+ucix_upright,die_area_um2,65798.2
+ucix_upright,excepted_endpoints,780
+ucix_upright,exceptions,16
+ucix_upright,hold_slack_ns,0.009616
+ucix_upright,max_delays_ns,0.889
+ucix_upright,period_ns,0.889
+ucix_upright,power_mw,72.5722
+ucix_upright,setup_slack_ns,0.020199
+ucix_upright,synth_cells,102379
+ucix_upright,timed_endpoints,19574
+ucix_upright,wire_length_um,473677
