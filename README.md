@@ -187,7 +187,9 @@ short-reset variants on release 1.1's RTL, the front-end and SRAM unit
 benches, sign-off's lock, design, bench, coverage and mutants checks on
 release 1.1's RTL, the flow through global placement of release 1.0 with
 the floorplan and scan check, and the early sign-off of that database. It
-does not build release 2.0, which would take it past 20 minutes.
+does not build release 2.0, which would take it past 20 minutes. A run on
+commit `47d9633` from a fresh clone with an empty HOME passed in 17 minutes,
+4 of which it was paused while two sign-off runs needed the memory.
 
 ## Layout of the repository
 
