@@ -90,6 +90,13 @@ is listed), ``levels`` (no hardened block) and ``faults`` (none listed).
      - 0
      - 0
 
+The deck checks a sample of windows in each run. Two further draws on run
+12's GDS, ``signoff run signoff/ucix_upright.toml --only drc --seed N -j 2``
+for N = 1 and 2, each took another 137 of the 684 windows and passed with 0
+markers in judged rules (89,524 and 88,770 markers in the rules that stock
+blocks break too). Which windows the three draws shared was not worked out,
+so the share of the die that they covered together is not known.
+
 The hand-off folder of release 2.0 was written in the run's clone after the
 run, with ``runs/signoff.csv`` restored so that the checkout was clean:
 ``make handoff FINAL_BUILD=build/upright HANDOFF=build/handoff_2_0

@@ -180,7 +180,8 @@ Known weaknesses, not in the pending list because no check fails on them:
   seen. Sign-off's routing check and deck judge the result.
 - The KLayout deck runs on a sample of windows in each sign-off run (137 of
   684 in release 2.0), so a marker in a window that no draw took would not
-  be seen.
+  be seen. Two further draws on run 12's GDS also passed with 0 judged
+  markers (`runs/run12.rst`).
 
 CI (`bash .ci/run`) runs the vectors check, the ring unit bench and both
 short-reset variants on release 1.1's RTL, the front-end and SRAM unit
