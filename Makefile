@@ -43,6 +43,7 @@ INPUTS_route = $(BUILD)/cts.odb flow/route.tcl flow/sram_access.tcl flow/corners
 INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/eco_vt.tcl flow/eco_apply.tcl flow/corners.tcl $(FLOW_SDC)
 INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl scripts/def_to_gds.py $(FLOW_SDC)
 INPUTS_views = $(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(FLOW_SDC)
+include flow/upright_2_1.mk
 
 # A stage's settings are the variables that its scripts read, so a setting of a later
 # stage leaves the earlier ones alone.
@@ -98,6 +99,27 @@ CHECK_STAGE ?= place
 check-floorplan: export CHECK_DB = $(BUILD)/$(CHECK_STAGE).odb
 check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log
+
+# clock, hold and power audit of a finished build, on the parasitics and the power of the
+# sign-off run in SIGNOFF_RUN
+AUDIT = $(BUILD)/audit
+SIGNOFF_RUN ?= $(error give the folder of a sign-off run of $(BUILD), as SIGNOFF_RUN=build/signoff/NAME)
+.PHONY: audit
+audit: export CHECK_DB = $(BUILD)/final.odb
+audit: $(BUILD)/final.odb
+	@mkdir -p $(AUDIT)
+	HOLD_SPEF=$(SIGNOFF_RUN)/parasitics/FF.spef AUDIT_REPORT=$(AUDIT)/hold.txt $(OPENROAD) scripts/hold_audit.tcl > $(AUDIT)/hold.log 2>&1
+	for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_SPEF_SLOW=$(SIGNOFF_RUN)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_RUN)/parasitics/FF.spef \
+	    AUDIT_REPORT=$(AUDIT)/clock_$$corner.txt $(OPENROAD) scripts/clock_audit.tcl > $(AUDIT)/clock_$$corner.log 2>&1 || exit 1; done
+	AUDIT_REPORT=$(AUDIT)/leakage_ss.txt $(OPENROAD) scripts/leakage_corner.tcl > $(AUDIT)/leakage_ss.log 2>&1
+	python3 scripts/power_groups.py $(SIGNOFF_RUN)/power/instances.tsv --macro-mw $(SRAM_MASTER)=4.0 > $(AUDIT)/power.txt
+	cat $(AUDIT)/hold.txt $(AUDIT)/clock_slow.txt $(AUDIT)/clock_fast.txt $(AUDIT)/leakage_ss.txt $(AUDIT)/power.txt
+
+# an own script on a build's database with the flow's settings, such as SCRIPT=scripts/stage_timing.tcl
+.PHONY: run-script
+run-script:
+	$(OPENROAD) $(SCRIPT)
 
 ci-flow:
 	$(MAKE) check-floorplan CHECK_STAGE=global_place
@@ -328,5 +350,21 @@ signoff-upright: upright-final upright-views
 
 signoff-upright-record: SIGNOFF_ARGS = --record
 signoff-upright-record: signoff-upright
+
+# release 2.1
+# The derivative's second release starts from release 2.0's placed database, so the stages
+# up to placement run in build/upright and the rest in build/upright_2_1 (flow/upright_2_1.mk).
+upright_2_1 = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=2.1 BUILD=$(UPRIGHT_2_1_BUILD)
+
+.PHONY: signoff-upright-2.1 signoff-upright-2.1-record
+upright-2.1-%: $(UPRIGHT_BUILD)/design.json
+	$(upright) place
+	$(upright_2_1) $*
+
+signoff-upright-2.1: upright-2.1-final upright-2.1-views
+	$(call run_signoff,signoff/ucix_upright_2_1.toml,$(UPRIGHT_2_1_BUILD),upright_2_1,FLOORPLAN=upright UPRIGHT_RELEASE=2.1)
+
+signoff-upright-2.1-record: SIGNOFF_ARGS = --record
+signoff-upright-2.1-record: signoff-upright-2.1
 
 include flow/handoff.mk

@@ -96,6 +96,41 @@ foreach inst $srams {
     check {[llength $overlaps] == 0} "$name overlaps no other SRAM $overlaps"
 }
 
+# srams and grid against the start
+# A release that starts from another's database keeps its SRAM places and its M5 and M6 grid.
+proc floorplan_shapes {block} {
+    set shapes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+            lappend shapes [list sram [$inst getName] [$inst getOrient] {*}[$inst getLocation]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni {M5 M6}} continue
+                lappend shapes [list $layer [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+if {[info exists ::env(FLOORPLAN_REFERENCE)] && $::env(FLOORPLAN_REFERENCE) ne ""} {
+    set reference [odb::dbDatabase_create]
+    odb::read_db $reference $::env(FLOORPLAN_REFERENCE)
+    set expected [floorplan_shapes [[$reference getChip] getBlock]]
+    set found [floorplan_shapes $block]
+    set sram_count [llength [lsearch -all -index 0 $expected sram]]
+    set known [dict create]
+    foreach shape $expected { dict set known $shape 1 }
+    set differ [llength [lmap shape $found {expr {[dict exists $known $shape] ? [continue] : $shape}}]]
+    check {$sram_count == 6 && [llength $found] == [llength $expected] && $differ == 0} \
+        "SRAM places and M5 and M6 grid as in $::env(FLOORPLAN_REFERENCE) ([llength $expected] shapes, $differ differ)"
+}
+
 # keep-outs
 # Rows stop SRAM_HALO short of every SRAM. Cells are held to it once they are legalized.
 set halo [ord::microns_to_dbu $::env(SRAM_HALO)]

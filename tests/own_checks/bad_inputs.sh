@@ -5,8 +5,8 @@ cd "$(dirname "$0")/../.."
 
 build=build/checks/bad
 netlist=${NETLIST:-build/flow/final.v}
-odb=build/flow/final.odb
-clones=build/flow/clones.rpt
+odb=${CHECK_ODB:-build/flow/final.odb}
+clones=${CHECK_CLONES:-build/flow/clones.rpt}
 mkdir -p $build
 missed=0
 
@@ -39,6 +39,14 @@ expect_failure four_state python3 scripts/four_state.py --netlist $build/open_ga
 
 # floorplan check against a core sized for 30%
 expect_failure floorplan env CHECK_DB=$odb UTILIZATION=0.30 $OPENROAD scripts/check_floorplan.tcl
+
+# floorplan check against its start with one SRAM moved by a site; the comparison itself
+# must be the check that fails
+env CHECK_DB=$odb MOVED_DB=$build/sram_moved.odb $OPENROAD tests/own_checks/sram_moved.tcl > $build/sram_moved_write.log 2>&1 \
+    || { echo "could not write $build/sram_moved.odb"; exit 1; }
+expect_failure floorplan_sram_moved env CHECK_DB=$build/sram_moved.odb FLOORPLAN_REFERENCE=$odb $OPENROAD scripts/check_floorplan.tcl
+grep -q '^FAIL: SRAM places and M5 and M6 grid' $build/floorplan_sram_moved.log \
+    || { echo "floorplan_sram_moved: the comparison with the start did not fail (MISSED)"; missed=1; }
 
 # SLVT share against a limit of 1%
 expect_failure vt_share env CHECK_DB=$odb SLVT_LIMIT=1 $OPENROAD scripts/vt_share.tcl
