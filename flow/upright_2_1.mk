@@ -19,13 +19,13 @@ CTS_BALANCE_BUFFER = BUFx4f_ASAP7_75t_SL
 CTS_DELAY_STEP = 10
 
 # hold margins by endpoint class, in ps, on top of the clock's 8 ps of uncertainty
-# Each covers the largest loss of its class between the placement estimate and extraction
-# on release 2.0, which was 7.6 ps in a leaf and 23 ps between leaves (runs/run14.rst). An
-# SRAM input lost up to 31 ps, through the long wire to its clock pin. The route stage keeps
-# the smallest of them.
+# A class's margin covers the largest loss between the placement estimate and extraction
+# that its endpoints showed near the margin (runs/run14.rst, runs/run15.rst). The SRAM
+# inputs lost up to 32.5 ps behind the SRAM clock buffers, and scan steps between leaves up
+# to 23.3 ps. The route stage keeps the smallest margin.
 HOLD_UNCERTAINTY = 8
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-HOLD_CLASS_MARGINS = sram 30 same_leaf 12 scan_in 20 same_branch 20 gated_free 25 cross_clock 25 port 25 port_out 25 other 25
+HOLD_CLASS_MARGINS = sram 40 same_leaf 12 scan_in 28 same_branch 20 gated_free 25 cross_clock 25 port 25 port_out 25 other 25
 ROUTE_HOLD_MARGIN = 12
 ROUTE_HOLD_LEFTOVER = 12
 endif
