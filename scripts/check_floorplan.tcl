@@ -309,7 +309,7 @@ foreach layer {M8 M9} {
 
 # scan chains
 # Follow each chain from scan_in through SI and QN to scan_out, passing lockup latches and
-# any buffers or inverters that repair put on the way.
+# any buffers, inverters and delay cells that repair put on the way.
 # an AND gate passes the chain only if its other input is scan_en, through buffers
 proc gated_by_scan_en {inst pin} {
     set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
@@ -337,7 +337,7 @@ proc next_stage {net port} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} { return $iterm }
             if {[string match DLL* $master] && $pin eq "D"} { return $iterm }
-            if {[regexp {^(BUF|INV)} $master]} { lappend queue [[[$iterm getInst] findITerm Y] getNet] }
+            if {[regexp {^(BUF|INV|HB)} $master]} { lappend queue [[[$iterm getInst] findITerm Y] getNet] }
             if {[regexp {^AND2} $master] && [gated_by_scan_en [$iterm getInst] $pin]} { lappend queue [[[$iterm getInst] findITerm Y] getNet] }
         }
     }

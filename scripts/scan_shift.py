@@ -119,7 +119,7 @@ def trace_chains(instances):
         for pin, net in pins.items():
             loads.setdefault(net, []).append((index, pin))
 
-    # scan_in to scan_out through SI and QN, lockup latches, repair buffers and gates on scan_en
+    # scan_in to scan_out through SI and QN, lockup latches, repair buffers, delay cells and gates on scan_en
     def next_stage(net, port, inversions):
         queue = [(net, inversions)]
         while queue:
@@ -132,7 +132,7 @@ def trace_chains(instances):
                     return index, inversions
                 if master.startswith("DLL") and pin == "D":
                     return index, inversions
-                if re.match(r"(BUF|INV|AND2)", master) and pin in ("A", "B"):
+                if re.match(r"(BUF|INV|AND2|HB)", master) and pin in ("A", "B"):
                     queue.append((instances[index][2]["Y"], inversions + master.startswith("INV")))
         return None, inversions
 
