@@ -250,6 +250,23 @@ typical-only model and are estimates.
      - not run again; both final DEFs equal run 10's
      - as run 10
 
+   * - :doc:`run14`
+     - release 2.0 rebuilt at ``7e32390`` (final database as run 12's) and audited: hold cells by class, skew by cause, power by group
+     - +20.2 at SS, sign-off slack check
+     - 0
+     - +9.6 at FF, sign-off slack check
+     - as run 12
+     - as run 12
+     - as run 12
+   * - :doc:`run15`
+     - release 2.1's tree trials and first build to the timing views, in the working checkout
+     - +17.1 at SS, flow's extraction without derates
+     - 0
+     - +4.4 at FF, flow's extraction without derates
+     - 0
+     - 0 router violations; deck not run
+     - 109,704 cells, 14,021 of cells
+
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``
 stays at 2 and the lane area attempt of runs 2 and 3. The pictures in
