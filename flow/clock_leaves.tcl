@@ -137,51 +137,22 @@ proc split_long_leaves {span_limit} {
     return $split
 }
 
-# regional clock gates
-# A gate whose branch spans the block is cloned once for each group of about group_size
-# sinks, found by halving the sinks across their longer side, and each copy stands at its
-# group's centre. The tree to the copies is then one tree over the block, and each copy's
-# own tree stays local.
-proc sink_groups {sinks limit} {
-    if {[llength $sinks] <= $limit} { return [list $sinks] }
-    lassign [sink_span $sinks] span_x span_y
-    set axis [expr {$span_x >= $span_y ? 1 : 2}]
-    set sinks [lsort -command [list apply {{axis a b} {expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    return [concat [sink_groups [lrange $sinks 0 [expr {$half - 1}]] $limit] [sink_groups [lrange $sinks $half end] $limit]]
-}
-
-proc clone_gates_by_region {master_name group_size} {
-    set block [ord::get_db_block]
+# clock gates
+# Each gate takes the faster gate cell and stands at the centre of its sinks, where its own
+# tree starts. Copies of the large gates by region doubled the tree's buffers and raised
+# the insertion delay (runs/run16.rst), so none is made.
+proc place_clock_gates {master_name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "clock gates: no $master_name" }
-    set clones 0
-    foreach gate [$block getInsts] {
+    set gates 0
+    foreach gate [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$gate getMaster] getName]]} continue
         $gate swapMaster $master
-        set output [[$gate findITerm GCLK] getNet]
-        set sinks [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-        set groups [sink_groups $sinks $group_size]
-        place_at_sinks $gate [lindex $groups 0]
-        set region 0
-        foreach group [lrange $groups 1 end] {
-            incr region
-            set clone [odb::dbInst_create $block $master "[$gate getName]_region$region"]
-            set net [odb::dbNet_create $block "[$output getName]_region$region"]
-            $net setSigType CLOCK
-            foreach pin {CLK ENA SE} {
-                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            [$clone findITerm GCLK] connect $net
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $net
-            }
-            place_at_sinks $clone $group
-            incr clones
-        }
+        set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        place_at_sinks $gate $sinks
+        incr gates
     }
-    return $clones
+    return $gates
 }
 
 # clock trunk

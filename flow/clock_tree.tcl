@@ -19,8 +19,8 @@ estimate_parasitics -placement
 # broadcast register clones
 puts "clones: [clone_broadcast_registers] registers added"
 
-# regional clock gates
-puts "tree: [clone_gates_by_region $::env(CTS_GATE) $::env(CTS_GATE_SINKS)] clock gate copies"
+# clock gates
+puts "tree: [place_clock_gates $::env(CTS_GATE)] clock gates at their sinks"
 detailed_placement
 
 # clock trees
