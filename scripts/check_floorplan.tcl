@@ -310,7 +310,7 @@ foreach layer {M8 M9} {
 # scan chains
 # Follow each chain from scan_in through SI and QN to scan_out, passing lockup latches and
 # any buffers, inverters and delay cells that repair put on the way.
-# an AND gate passes the chain only if its other input is scan_en, through buffers
+# an AND gate passes the chain only if its other input is scan_en, through buffers and delay cells
 proc gated_by_scan_en {inst pin} {
     set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
     set net [$other getNet]
@@ -320,7 +320,7 @@ proc gated_by_scan_en {inst pin} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
         }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return 0
