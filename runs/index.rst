@@ -266,11 +266,27 @@ typical-only model and are estimates.
      - 0
      - 0 router violations; deck not run
      - 109,704 cells, 14,021 of cells
+   * - :doc:`run16`
+     - release 2.1 with regional clock gates from a clean checkout; SIGNOFF PASS, floorplan check failed on a gap of its own, superseded by run 17
+     - +27.6 at SS, sign-off
+     - 0
+     - +10.2 at FF, sign-off
+     - 0
+     - 0 in sign-off's routing check; 0 judged markers in sign-off's deck
+     - 110,061 cells, 14,059 of cells
+   * - :doc:`run17`
+     - release 2.1 from a clean checkout in one ``make signoff-upright-2.1-record``; SIGNOFF PASS, and PASS with ``--release``
+     - +27.3 at SS, sign-off
+     - 0
+     - +12.9 at FF, +34.0 at SS, sign-off
+     - 0
+     - 0 in sign-off's routing check; 0 judged markers in sign-off's deck
+     - 107,619 cells, 13,666 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``
 stays at 2 and the lane area attempt of runs 2 and 3. The pictures in
-``runs/layout.png`` (release 1.1) and ``runs/layout_upright.png`` (release
-2.0) are drawn by ``scripts/layout_picture.py`` from the final DEF of the run
+``runs/layout.png`` (release 1.1), ``runs/layout_upright.png`` (release
+2.0) and ``runs/layout_upright_2_1.png`` (release 2.1) are drawn by ``scripts/layout_picture.py`` from the final DEF of the run
 that the README names.
 

@@ -50,3 +50,20 @@ ucix_upright,setup_slack_ns,0.020199
 ucix_upright,synth_cells,102379
 ucix_upright,timed_endpoints,19574
 ucix_upright,wire_length_um,473677
+ucix_upright-2.1,bench_cycles,83991
+ucix_upright-2.1,bench_equalizer_latency_cycles,12
+ucix_upright-2.1,bench_latency_3240_cycles,13116
+ucix_upright-2.1,bench_symbol_interval_cycles,13116
+ucix_upright-2.1,cell_area_um2,13665.8
+ucix_upright-2.1,core_area_um2,63424.8
+ucix_upright-2.1,die_area_um2,65798.2
+ucix_upright-2.1,excepted_endpoints,780
+ucix_upright-2.1,exceptions,16
+ucix_upright-2.1,hold_slack_ns,0.01149
+ucix_upright-2.1,max_delays_ns,0.889
+ucix_upright-2.1,period_ns,0.889
+ucix_upright-2.1,power_mw,72.7213
+ucix_upright-2.1,setup_slack_ns,0.027328
+ucix_upright-2.1,synth_cells,102379
+ucix_upright-2.1,timed_endpoints,19574
+ucix_upright-2.1,wire_length_um,458660
