@@ -93,6 +93,19 @@ The release run:
      - 0, 0
      - 0, 0
 
+The hand-off folder of release 2.1 was written in the run's clone after the
+run, with ``runs/signoff.csv`` restored so that the checkout was clean:
+``make handoff FINAL_BUILD=build/upright_2_1 HANDOFF=build/handoff_2_1
+HANDOFF_RUN=17``.
+
+.. code-block:: text
+
+   design ucix
+   run 17
+   commit 99981d5006404ccab9a37d4a2afee6d6c9c34c75
+   database /var/cache/ucix/clean6_build/upright_2_1/final.odb dd7cc5908b947f9a99c809818a430979e57cecb7b413caf8dbf4860c32650081
+   written 2026-12-22 20:43 UTC
+
 Clock tree
 ==========
 
