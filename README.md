@@ -129,7 +129,8 @@ added, since the cells leak 0.28 mW at TT.
 - The KLayout deck runs on a sample of windows in each sign-off run (137 of
   684), so a marker in a window that no draw took would not be seen.
 - CI does not build releases 2.0 and 2.1, which would take it past 20
-  minutes.
+  minutes. `bash .ci/run` passed on commit `99981d5` from a fresh clone with
+  an empty HOME; later commits change documents only.
 
 ## Commands
 
