@@ -44,6 +44,7 @@ INPUTS_eco = $(BUILD)/route.odb flow/eco.tcl flow/eco_vt.tcl flow/eco_apply.tcl 
 INPUTS_final = $(BUILD)/eco.odb flow/final.tcl flow/clone.tcl flow/corners.tcl scripts/def_to_gds.py $(FLOW_SDC)
 INPUTS_views = $(BUILD)/final.odb flow/views.tcl constraints/func.sdc $(FLOW_SDC)
 include flow/upright_2_1.mk
+include flow/upright_2_2.mk
 
 # A stage's settings are the variables that its scripts read, so a setting of a later
 # stage leaves the earlier ones alone.
@@ -366,5 +367,21 @@ signoff-upright-2.1: upright-2.1-final upright-2.1-views
 
 signoff-upright-2.1-record: SIGNOFF_ARGS = --record
 signoff-upright-2.1-record: signoff-upright-2.1
+
+# release 2.2
+# Release 2.1 with spare cells: the spare stage runs on release 2.0's placed database, and
+# release 2.1's later stages on its result in build/upright_2_2 (flow/upright_2_2.mk).
+upright_2_2 = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=2.2 BUILD=$(UPRIGHT_2_2_BUILD)
+
+.PHONY: signoff-upright-2.2 signoff-upright-2.2-record
+upright-2.2-%: $(UPRIGHT_BUILD)/design.json
+	$(upright) place
+	$(upright_2_2) $*
+
+signoff-upright-2.2: upright-2.2-final upright-2.2-views
+	$(call run_signoff,signoff/ucix_upright_2_2.toml,$(UPRIGHT_2_2_BUILD),upright_2_2,FLOORPLAN=upright UPRIGHT_RELEASE=2.2)
+
+signoff-upright-2.2-record: SIGNOFF_ARGS = --record
+signoff-upright-2.2-record: signoff-upright-2.2
 
 include flow/handoff.mk

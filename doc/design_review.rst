@@ -2,9 +2,10 @@
 Design review
 =============
 
-The plan was reviewed twice from the requirements and the plan alone. Each row
-gives the failing case, its severity, the fix taken into the specification and
-the test or run that covers it. Bench runs are named by their ``+test`` value
+The plan was reviewed twice from the requirements and the plan alone, and the
+spare-cell plan of release 2.2 once more. Each row gives the failing case, its
+severity, the fix taken into the specification and the test or run that
+covers it. Bench runs are named by their ``+test`` value
 (:doc:`verification`, Runs).
 
 First review
@@ -152,3 +153,62 @@ Second review
      - Two plain flops follow every reset synchronizer; all resets and gate
        enables come from the last one.
      - ring unit bench; bench ``core_reset``, ``ring_reset``
+
+Spare cells
+===========
+
+The spare-cell plan of release 2.2 (:doc:`specification`, Spare cells of
+release 2.2) was reviewed from the plan and release 2.1's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - A spare flop hung on its nearest leaf net can land on the wrong clock
+       or clock gate. A fix in the ring node would read ``ring_clk`` data on
+       a ``clk`` flop, and a fix to ``m_axis_tvalid`` on the output pass's
+       gated leaf could not clear valid once the gate closes.
+     - high
+     - The flop hangs on the nearest leaf of the same clock and clock gate as
+       the registers that it works with. The spare-cell report gives each
+       group's distance to the nearest leaf of every gate and of
+       ``ring_clk``.
+     - spare-cell report of run 19 (``make spare-report``)
+   * - R20
+     - A path re-timed into an SRAM input through a spare flop is about
+       20 ps short of the SRAM's hold, and a group's buffer gives about
+       11 ps.
+     - medium
+     - Channel groups also hold two ``HB4xp67`` delay cells.
+     - spare-cell report of run 19, count by type and region
+   * - R21
+     - Sign-off's DRC deck samples windows, so it is unlikely to see a
+       metal-only change's few new wires.
+     - medium
+     - The change's DRC runs with further draws (``--seed``) until every
+       window that its new wires touch has been drawn, and the seeds are
+       listed.
+     - rule for the metal-only release, not yet run
+   * - R22
+     - ``base_layers`` is judged against a rebuilt base, so a drifted rebuild
+       passes while the new wires no longer fit the released masks.
+     - medium
+     - The change first compares the rebuilt base's hash with release 2.2's
+       hand-off manifest, which names the database by its path in the
+       checkout, and stops if they differ.
+     - rule for the metal-only release, not yet run; the manifest of run 19
+   * - R23
+     - At a 40 um channel pitch a port register halfway between groups lies
+       beyond 20 um of a group, and the outer channels have no other group
+       near.
+     - low
+     - Five groups a channel, about 33 um apart, and a bound of 25 um,
+       measured.
+     - spare-cell report of run 19 (farthest register) and the floorplan
+       check

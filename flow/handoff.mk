@@ -58,12 +58,14 @@ clock-report: $(HANDOFF)/$(DESIGN_TOP)_clocks.txt
 	cat $<
 
 # manifest
-# The commit is marked dirty when the checkout differs from it, untracked files included.
+# The commit is marked dirty when the checkout differs from it, untracked files included. The
+# database is named by its path in the checkout, so FINAL_BUILD must be relative.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	$(if $(filter /%,$(FINAL_BUILD)),$(error FINAL_BUILD $(FINAL_BUILD) is not a path in the checkout))
 	{ echo "design $(DESIGN_TOP)"; \
 	  echo "run $(HANDOFF_RUN)"; \
 	  echo "commit $$(git rev-parse HEAD)$$([[ -z $$(git status --porcelain) ]] || echo ' dirty')"; \
-	  echo "database $$(realpath $(FINAL_BUILD)/final.odb) $$(sha256sum < $(FINAL_BUILD)/final.odb | cut -d' ' -f1)"; \
+	  echo "database $(FINAL_BUILD)/final.odb $$(sha256sum < $(FINAL_BUILD)/final.odb | cut -d' ' -f1)"; \
 	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo; \
 	  cd $(HANDOFF) && sha256sum $(notdir $^); } > $@.new

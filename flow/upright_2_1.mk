@@ -3,7 +3,8 @@
 # hold repair, routing and ECO in build/upright_2_1 (doc/specification.rst, Clock tree).
 UPRIGHT_2_1_BUILD = build/upright_2_1
 
-ifeq ($(UPRIGHT_RELEASE),2.1)
+# Release 2.2 takes these settings too, with its own start (flow/upright_2_2.mk).
+ifneq ($(filter 2.1 2.2,$(UPRIGHT_RELEASE)),)
 CTS_START = $(UPRIGHT_BUILD)/place.odb
 SCRIPT_cts = flow/clock_tree.tcl
 INPUTS_cts = $(CTS_START) flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/scan_order.tcl \

@@ -22,6 +22,10 @@ OTHER = ("unassigned", "#d8d8d8")
 SRAM_COLOUR = "#202020"
 PIN_COLOUR = "#000000"
 DIE_COLOUR = "#404040"
+MARK_COLOUR = "#000000"
+
+# half the side of a mark, in nm
+MARK = 1200
 
 # Nets with more loads than this (clocks, resets, scan enable, broadcasts) carry no unit.
 FANOUT_LIMIT = 24
@@ -114,6 +118,23 @@ def parse_section(design, section, body):
             design["pins"].append((layer, int(words[position + 2]), int(words[position + 3])))
 
 
+def read_marks(path):
+    marks = []
+    with open(path) as marks_file:
+        for number, line in enumerate(marks_file, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                x, y = float(words[0]), float(words[1])
+            except (IndexError, ValueError):
+                raise SystemExit(f"layout picture: {path} line {number} is not 'x y label' in um")
+            marks.append((x, y, " ".join(words[2:])))
+    if not marks:
+        raise SystemExit(f"layout picture: no marks in {path}")
+    return marks
+
+
 def classify(name):
     name = re.sub(r"^clone_\d+_", "", name)
     for index, (_, pattern, _) in enumerate(UNITS):
@@ -150,6 +171,7 @@ def main():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--lef", nargs="*", default=(os.environ.get("CELL_LEFS", "").split()
                                                      + os.environ.get("SRAM_LEF", "").split()))
+    parser.add_argument("--marks", help="file of 'x y label' lines in um, each drawn as a small square")
     args = parser.parse_args()
     if not args.lef:
         parser.error("give the cell and SRAM LEFs with --lef, or CELL_LEFS and SRAM_LEF in the environment")
@@ -219,6 +241,20 @@ def main():
             mark = db.Box(x - 300, die.top - depth, x + 300, die.top + depth)
         top.shapes(pin_layer).insert(mark)
 
+    # marks, such as the spare groups
+    if args.marks:
+        marks = read_marks(args.marks)
+        mark_layer = layout.layer(5, 0)
+        for x, y, label in marks:
+            centre = db.Point(round(x * 1000), round(y * 1000))
+            top.shapes(mark_layer).insert(db.Box(centre.x - MARK, centre.y - MARK, centre.x + MARK, centre.y + MARK))
+            if label:
+                text = db.Text(label, db.Trans(db.Vector(centre.x + 2 * MARK, centre.y)))
+                text.halign = db.HAlign.HAlignLeft
+                text.valign = db.VAlign.VAlignCenter
+                top.shapes(label_layer).insert(text)
+        print(f"layout picture: {len(marks)} marks from {args.marks}")
+
     # stream labels and legend
     for name, y, valign in (("s_axis", die.top + 4500, db.VAlign.VAlignBottom),
                             ("m_axis", die.bottom - 4500, db.VAlign.VAlignTop)):
@@ -269,6 +305,8 @@ def main():
     show(2, SRAM_COLOUR, fill=False, width=2)
     show(3, "#000000", fill=False)
     show(4, PIN_COLOUR)
+    if args.marks:
+        show(5, MARK_COLOUR, width=2)
     view.max_hier()
 
     target = db.DBox(die.left * 0.001 - margin * 0.001, (legend_y - 5000) * 0.001,
