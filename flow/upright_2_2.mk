@@ -29,7 +29,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/cts.log
 	SPARE_STEP=flops $(OPENROAD) flow/spare_cells.tcl 2>&1 | tee $(BUILD)/spare_flops.log
 endif
-export SPARE_START SPARE_VT SPARE_PITCH SPARE_CHANNEL_GROUPS SPARE_HOLD_CELL SPARE_REFERENCE
+export SPARE_START SPARE_VT SPARE_PITCH SPARE_CHANNEL_GROUPS SPARE_HOLD_CELL SPARE_REFERENCE SPARE_REACH
 
 # spare cell report
 # The report reads the newest database of the build (SPARE_DB overrides it), so the clock

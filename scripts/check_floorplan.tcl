@@ -330,6 +330,7 @@ proc next_stage {net port} {
     while {[llength $queue]} {
         set queue [lassign $queue net]
         if {$net eq "NULL"} continue
+        dict set ::chain_nets [$net getName] 1
         if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} { return port }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -344,6 +345,7 @@ proc next_stage {net port} {
     return ""
 }
 set chained {}
+set chain_nets {}
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set port "scan_out\[$chain\]"
@@ -372,14 +374,294 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     check {$next eq "port" && $broken eq ""} "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\] $broken"
     lappend lengths $length
 }
+set spares [expr {[info exists ::env(SPARE_REFERENCE)] && $::env(SPARE_REFERENCE) ne ""}]
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {$spares && [regexp {^spare_g[0-9]+_} [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr flops
+    }
 }
-check {[dict size $chained] == $flops} "[dict size $chained] of $flops scan flops on the chains"
+if {$spares} {
+    # Spare flops stay off the chains and are held to that below, so they are not counted here.
+    set on_chains [llength [lsearch -all -not -regexp [dict keys $chained] {^spare_g[0-9]+_}]]
+    check {$on_chains == $flops} "$on_chains of $flops scan flops on the chains, $spare_flops spare flops left out"
+} else {
+    check {[dict size $chained] == $flops} "[dict size $chained] of $flops scan flops on the chains"
+}
 # Register clones made after stitching join the chain of their original.
 set clones [llength [lsearch -all [dict keys $chained] *_clone*]]
 check {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1 + $clones} "chain lengths $lengths, $clones clones"
+
+# spare cells
+# Each group ties every input low through its own tie cell and leaves its outputs open. The
+# reference is the spare stage's database, which holds every group's cells but its flop,
+# because the flop is added after the clock tree. Distances are Manhattan, between the
+# centres of bounding boxes.
+proc spare_group {name} {
+    if {[regexp {^(spare_g[0-9]+)_} $name -> group]} { return $group }
+    return ""
+}
+set um [$block getDefUnits]
+proc box_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::um}]]
+}
+proc register_master {master} { regexp {^(SDFH|DFF|DLL)} $master }
+proc spare_fault {message} {
+    if {[incr ::spare_faults] <= 10} { puts "  $message" }
+}
+if {$spares} {
+    set spare_file $::env(SPARE_REFERENCE)
+    check {[file isfile $spare_file]} "spare reference $spare_file present"
+}
+if {$spares && [file isfile $spare_file]} {
+    set spare_db [odb::dbDatabase_create]
+    odb::read_db $spare_db $spare_file
+    set expected [dict create]
+    set groups [dict create]
+    foreach inst [[[$spare_db getChip] getBlock] getInsts] {
+        set group [spare_group [$inst getName]]
+        if {$group eq ""} continue
+        dict set expected [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        dict set groups $group 1
+    }
+    odb::dbDatabase_destroy $spare_db
+    set groups [lsort [dict keys $groups]]
+
+    # spare cells of the block, by group
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        set group [spare_group [$inst getName]]
+        if {$group eq ""} continue
+        dict lappend members $group $inst
+    }
+
+    # places
+    set spare_faults 0
+    set missing 0
+    set moved 0
+    set remastered 0
+    set extra 0
+    dict for {name place} $expected {
+        lassign $place master location orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            incr missing
+            set fault missing
+        } elseif {[[$inst getMaster] getName] ne $master} {
+            incr remastered
+            set fault "[[$inst getMaster] getName], not $master"
+        } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            incr moved
+            set fault "at [$inst getLocation] [$inst getOrient], not $location $orient"
+        } else {
+            continue
+        }
+        spare_fault "$name $fault"
+    }
+    dict for {group insts} $members {
+        foreach inst $insts {
+            set name [$inst getName]
+            if {[dict exists $expected $name]} continue
+            if {$name eq "${group}_flop" && $group in $groups} continue
+            incr extra
+            spare_fault "$name is not in $spare_file"
+        }
+    }
+    check {[dict size $expected] > 0 && $missing + $moved + $remastered + $extra == 0} \
+        "[dict size $expected] spare cells of [llength $groups] groups as in $spare_file ($missing missing, $moved moved, $remastered of another master, $extra not in it)"
+
+    # group centres, from every cell of a group but its flop
+    set centres [dict create]
+    dict for {group insts} $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst $insts {
+            if {[$inst getName] eq "${group}_flop"} continue
+            lassign [box_centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {$count} { dict set centres $group [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+
+    # flops
+    set spare_faults 0
+    set flop_reach 5.0
+    set placed_flops 0
+    set far 0
+    set worst 0.0
+    foreach group $groups {
+        set flop [$block findInst ${group}_flop]
+        if {$flop eq "NULL" || ![register_master [[$flop getMaster] getName]] || [$flop getPlacementStatus] in {NONE UNPLACED} || ![dict exists $centres $group]} {
+            spare_fault "${group} has no placed flop"
+            continue
+        }
+        incr placed_flops
+        lassign [box_centre $flop] x y
+        lassign [dict get $centres $group] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        set worst [expr {max($worst, $distance)}]
+        if {$distance > $flop_reach} {
+            incr far
+            spare_fault [format "%s_flop %.2f um from its group's centre" $group $distance]
+        }
+    }
+    set spare_flop_count 0
+    foreach inst [concat {*}[dict values $members]] {
+        if {[register_master [[$inst getMaster] getName]]} { incr spare_flop_count }
+    }
+    check {$placed_flops == [llength $groups] && $spare_flop_count == $placed_flops && $far == 0} \
+        [format "%d spare flops for %d groups, %d of them within %.0f um of their group's centre (worst %.2f um)" \
+            $spare_flop_count [llength $groups] [expr {$placed_flops - $far}] $flop_reach $worst]
+
+    # tie nets
+    set spare_faults 0
+    set input_pins 0
+    set off_tie 0
+    set bad_ties 0
+    set outside 0
+    foreach group $groups {
+        set insts [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
+        set ties [lmap inst $insts {expr {[string match TIELO* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+        set tie_net NULL
+        if {[llength $ties] == 1} { set tie_net [[[lindex $ties 0] findITerm L] getNet] }
+        if {$tie_net eq "NULL"} {
+            incr bad_ties
+            spare_fault "$group has [llength $ties] tie cells and no tie net"
+        } else {
+            set drivers [lmap iterm [$tie_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+            if {[llength $drivers] != 1 || [llength [$tie_net getBTerms]]} {
+                incr bad_ties
+                spare_fault "[$tie_net getName] has [llength $drivers] drivers and [llength [$tie_net getBTerms]] ports"
+            }
+            foreach iterm [$tie_net getITerms] {
+                if {[spare_group [[$iterm getInst] getName]] ne $group} {
+                    incr outside
+                    spare_fault "[$tie_net getName] reaches [[$iterm getInst] getName]"
+                }
+            }
+        }
+        foreach inst $insts {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+                incr input_pins
+                if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+                    incr off_tie
+                    spare_fault "[$inst getName]/[[$iterm getMTerm] getName] is not on its group's tie net"
+                }
+            }
+        }
+    }
+    check {$input_pins > 0 && $off_tie + $bad_ties + $outside == 0} \
+        "[expr {$input_pins - $off_tie}] of $input_pins spare input pins on their group's tie net, [expr {[llength $groups] - $bad_ties}] of [llength $groups] tie nets driven by their tie cell alone, $outside loads outside their group"
+
+    # outputs
+    set spare_faults 0
+    set outputs 0
+    set connected 0
+    dict for {group insts} $members {
+        foreach inst $insts {
+            if {[string match TIELO* [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+                incr outputs
+                if {[$iterm getNet] ne "NULL"} {
+                    incr connected
+                    spare_fault "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+                }
+            }
+        }
+    }
+    check {$outputs > 0 && $connected == 0} "[expr {$outputs - $connected}] of $outputs spare outputs open"
+
+    # clocks
+    # The clock nets are every net that clk or ring_clk reaches through cells other than
+    # registers, SRAMs and the enable side of clock gates.
+    set spare_faults 0
+    set clock_nets [dict create]
+    set queue [lmap port {clk ring_clk} {[$block findBTerm $port] getNet}]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} continue
+        dict set clock_nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [register_master [$master getName]]} continue
+            if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    set clocked_pins 0
+    dict for {name net} $clock_nets {
+        foreach iterm [$net getITerms] {
+            if {[spare_group [[$iterm getInst] getName]] ne ""} {
+                incr clocked_pins
+                spare_fault "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clock net $name"
+            }
+        }
+    }
+    set clocked_flops 0
+    foreach group $groups {
+        set flop [$block findInst ${group}_flop]
+        if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} continue
+        set root [clock_root [$flop findITerm CLK]]
+        if {$root ne ""} {
+            incr clocked_flops
+            spare_fault "${group}_flop clocked from $root"
+        }
+    }
+    check {[dict size $clock_nets] > 0 && $clocked_pins + $clocked_flops == 0} \
+        "no spare pin on the [dict size $clock_nets] clock nets from clk and ring_clk ($clocked_pins), no spare flop clocked from a port ($clocked_flops)"
+
+    # scan chains
+    set spare_faults 0
+    set scan_pins 0
+    dict for {name _} $chain_nets {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[spare_group [[$iterm getInst] getName]] ne ""} {
+                incr scan_pins
+                spare_fault "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on chain net $name"
+            }
+        }
+    }
+    check {[dict size $chain_nets] > 0 && $scan_pins == 0} "no spare pin on the [dict size $chain_nets] nets of the scan chains ($scan_pins)"
+
+    # registers near a group
+    set spare_faults 0
+    set register_reach $::env(SPARE_REACH)
+    set registers 0
+    set beyond 0
+    set worst 0.0
+    set group_centres [dict values $centres]
+    foreach inst [$block getInsts] {
+        if {[spare_group [$inst getName]] ne "" || ![register_master [[$inst getMaster] getName]]} continue
+        incr registers
+        lassign [box_centre $inst] x y
+        set nearest Inf
+        foreach centre $group_centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+        }
+        if {$nearest > $worst} { set worst $nearest }
+        if {$nearest > $register_reach} {
+            incr beyond
+            spare_fault [format "%s %.2f um from the nearest spare group" [$inst getName] $nearest]
+        }
+    }
+    check {$registers > 0 && $beyond == 0} \
+        [format "%d of %d registers within %.0f um of a spare group's centre (worst %.2f um)" [expr {$registers - $beyond}] $registers $register_reach $worst]
+}
 
 if {$failures} {
     puts "check_floorplan: $failures failed"

@@ -161,11 +161,22 @@ foreach register $registers {
     if {![dict exists $farthest $nearest_group] || $best > [dict get $farthest $nearest_group]} { dict set farthest $nearest_group $best }
 }
 set reaches [lsort -real -decreasing -index 2 $reaches]
+# A group that is no register's nearest takes the unit of the register nearest to it.
 foreach group $groups {
-    set unit "no registers"
     if {[dict exists $owners $group]} {
         set units [dict get $owners $group]
         set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $units]] 0]
+    } else {
+        lassign [dict get $places $group] gx gy
+        set best ""
+        foreach register $registers {
+            lassign $register name x y
+            set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set unit "[unit_of $name], nearest"
+            }
+        }
     }
     dict set group_units $group $unit
 }
@@ -179,16 +190,16 @@ foreach master [lsort [dict keys $masters]] {
 say [format "%-24s %6d" total [tcl::mathop::+ {*}[dict values $masters]]]
 say ""
 
-say "groups by unit region (the unit owning most registers nearest the group)"
+say "groups by unit region (the unit owning most registers nearest the group, or else the unit of the register nearest it)"
 foreach group $groups {
     set key [dict get $group_units $group]
     if {[dict get $regions $group] ne "centre"} { append key ", [dict get $regions $group]" }
     dict incr region_groups $key
     dict incr region_cells $key [llength [dict get $members $group]]
 }
-say [format "%-36s %6s %6s" "unit region" groups cells]
+say [format "%-44s %6s %6s" "unit region" groups cells]
 foreach key [lsort [dict keys $region_groups]] {
-    say [format "%-36s %6d %6d" $key [dict get $region_groups $key] [dict get $region_cells $key]]
+    say [format "%-44s %6d %6d" $key [dict get $region_groups $key] [dict get $region_cells $key]]
 }
 say ""
 

@@ -26,9 +26,11 @@ for input in $netlist $odb $clones; do
 done
 
 # scan shift with one flop's scan input cut from the chain
-first_si=$(grep -o -m1 '\.SI([^()]*)' $netlist)
+# A spare flop's scan input is on its group's tie net already, so the first other one is cut.
+scan_input='\.SI\((?!spare_g\d+_tie_lo\))[^()]*\)'
+first_si=$(grep -o -m1 -P "$scan_input" $netlist)
 grep -q scan_out_gate_0 $netlist || { echo "no scan_out_gate_0 in $netlist"; exit 1; }
-sed "0,/\.SI(/s/\.SI([^()]*)/.SI(1'b0)/" $netlist > $build/cut_chain.v
+perl -0pe "s/$scan_input/.SI(1'b0)/" $netlist > $build/cut_chain.v
 cmp -s $netlist $build/cut_chain.v && { echo "could not cut $first_si"; exit 1; }
 expect_failure scan_shift python3 scripts/scan_shift.py --netlist $build/cut_chain.v --build $build/scan_shift
 
@@ -47,6 +49,30 @@ env CHECK_DB=$odb MOVED_DB=$build/sram_moved.odb $OPENROAD tests/own_checks/sram
 expect_failure floorplan_sram_moved env CHECK_DB=$build/sram_moved.odb FLOORPLAN_REFERENCE=$odb $OPENROAD scripts/check_floorplan.tcl
 grep -q '^FAIL: SRAM places and M5 and M6 grid' $build/floorplan_sram_moved.log \
     || { echo "floorplan_sram_moved: the comparison with the start did not fail (MISSED)"; missed=1; }
+
+# floorplan check with one spare group removed, and with one spare output driving another
+# spare's input. The second copy keeps the function whole, so only the spare lines can see
+# it. A database without spare cells gets no copies, and these cases are left out.
+spare_reference=${SPARE_REFERENCE:-$odb}
+spare_cases=(
+    "spare_group_removed:spare cells of [0-9]* groups as in"
+    "spare_output_connected:[0-9]* of [0-9]* spare outputs open"
+)
+for spare_case in "${spare_cases[@]}"; do
+    name=${spare_case%%:*}
+    line=${spare_case#*:}
+    rm -f $build/$name.odb
+    env CHECK_DB=$odb DAMAGED_DB=$build/$name.odb $OPENROAD tests/own_checks/$name.tcl > $build/${name}_write.log 2>&1 \
+        || { echo "could not write $build/$name.odb"; exit 1; }
+    if [[ ! -f $build/$name.odb ]]; then
+        grep -q '^no spare cells' $build/${name}_write.log || { echo "$name: no copy and no reason ($build/${name}_write.log)"; exit 1; }
+        echo "no spare cells in $odb, spare cases left out"
+        break
+    fi
+    expect_failure floorplan_$name env CHECK_DB=$build/$name.odb SPARE_REFERENCE=$spare_reference $OPENROAD scripts/check_floorplan.tcl
+    grep -q "^FAIL: .*$line" $build/floorplan_$name.log \
+        || { echo "floorplan_$name: the spare line did not fail (MISSED)"; missed=1; }
+done
 
 # SLVT share against a limit of 1%
 expect_failure vt_share env CHECK_DB=$odb SLVT_LIMIT=1 $OPENROAD scripts/vt_share.tcl
