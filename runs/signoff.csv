@@ -67,3 +67,20 @@ ucix_upright-2.1,setup_slack_ns,0.027328
 ucix_upright-2.1,synth_cells,102379
 ucix_upright-2.1,timed_endpoints,19574
 ucix_upright-2.1,wire_length_um,458660
+ucix_upright-2.2,bench_cycles,83991
+ucix_upright-2.2,bench_equalizer_latency_cycles,12
+ucix_upright-2.2,bench_latency_3240_cycles,13116
+ucix_upright-2.2,bench_symbol_interval_cycles,13116
+ucix_upright-2.2,cell_area_um2,13861.2
+ucix_upright-2.2,core_area_um2,63424.8
+ucix_upright-2.2,die_area_um2,65798.2
+ucix_upright-2.2,excepted_endpoints,780
+ucix_upright-2.2,exceptions,16
+ucix_upright-2.2,hold_slack_ns,0.011236
+ucix_upright-2.2,max_delays_ns,0.889
+ucix_upright-2.2,period_ns,0.889
+ucix_upright-2.2,power_mw,72.7338
+ucix_upright-2.2,setup_slack_ns,0.029776
+ucix_upright-2.2,synth_cells,102379
+ucix_upright-2.2,timed_endpoints,19574
+ucix_upright-2.2,wire_length_um,459574
