@@ -238,6 +238,9 @@ own-checks: $(BUILD)/final.odb
 	if [[ -n $$failed ]]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks pass"
 
 own-checks-bad: export OPENROAD := $(OPENROAD)
+own-checks-bad: export NETLIST := $(NETLIST)
+own-checks-bad: export CHECK_ODB := $(BUILD)/final.odb
+own-checks-bad: export CHECK_CLONES := $(BUILD)/clones.rpt
 own-checks-bad: $(BUILD)/final.odb
 	tests/own_checks/bad_inputs.sh 2>&1 | tee $(CHECKS)/bad_inputs.log
 

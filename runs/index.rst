@@ -282,11 +282,29 @@ typical-only model and are estimates.
      - 0
      - 0 in sign-off's routing check; 0 judged markers in sign-off's deck
      - 107,619 cells, 13,666 of cells
+   * - :doc:`run18`
+     - release 2.2's first build in the working checkout; every sign-off check passed but ``record``
+     - +29.8 at SS, sign-off
+     - 0
+     - +11.2 at FF, sign-off
+     - 0
+     - 0 in sign-off's routing check; 0 judged markers in sign-off's deck
+     - 109,347 cells with 1,730 spares, 13,861 of cells
+   * - :doc:`run19`
+     - release 2.2 from a clean checkout in one ``make signoff-upright-2.2-record``; SIGNOFF PASS, and PASS with ``--release``
+     - +29.8 at SS, sign-off
+     - 0
+     - +11.2 at FF, sign-off
+     - 0
+     - 0 in sign-off's routing check; 0 judged markers in sign-off's deck
+     - 109,347 cells with 1,730 spares, 13,861 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``
 stays at 2 and the lane area attempt of runs 2 and 3. The pictures in
 ``runs/layout.png`` (release 1.1), ``runs/layout_upright.png`` (release
-2.0) and ``runs/layout_upright_2_1.png`` (release 2.1) are drawn by ``scripts/layout_picture.py`` from the final DEF of the run
+2.0), ``runs/layout_upright_2_1.png`` (release 2.1) and
+``runs/layout_upright_2_2.png`` (release 2.2, spare groups marked with
+``--marks``) are drawn by ``scripts/layout_picture.py`` from the final DEF of the run
 that the README names.
 

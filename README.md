@@ -9,28 +9,31 @@ error power, and sends 8-bit max-log LLRs with HARQ-ACK, CSI and data tags. It
 is one flat ASAP7 block clocked at 1.125 GHz with six `fakeram7_2048x39`
 SRAMs, implemented with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![layout of release 2.1 (run 17): cells shaded by unit, the six upright SRAMs outlined and named, pins; supply grid left out](runs/layout_upright_2_1.png)
+![layout of release 2.2 (run 19): cells shaded by unit, the six upright SRAMs outlined and named, pins, and the 130 spare groups marked and numbered; supply grid left out](runs/layout_upright_2_2.png)
 
 Release 1.1 meets the specification's outline, 513.0 x 128.25 um and four
 times as wide as tall, and is not signed off, because DRC M4.W.5 stays open
 at the access stubs of its turned SRAMs. Releases 2.0 and 2.1 stand their
 SRAMs upright in an outline of the same area, 379.0 x 173.61 um (2.18:1),
-which misses the specified 4:1 outline, and both are signed off. Release 2.1
+which misses the specified 4:1 outline, and all three are signed off. Release 2.1
 is release 2.0's placed database with a clock tree, scan order and hold
 repair of its own: it keeps release 2.0's setup and hold, adds 1,907 hold cells where release
-2.0 added 15,638, and clocks its registers 96 ps earlier.
+2.0 added 15,638, and clocks its registers 96 ps earlier. Release 2.2 is
+release 2.1 with 130 groups of spare cells (1,730 cells) in its base, for
+metal-only changes after tape-out.
 
 ## Releases
 
-| | release 1.1 | release 2.0 | release 2.1 |
-|---|---|---|---|
-| outline | 513.0 x 128.25 um, 4:1 | 379.0 x 173.61 um, 2.18:1 | as release 2.0 |
-| SRAMs | on their side, with drawn access stubs | upright, reached by the router | as release 2.0 |
-| RTL | `rtl/` with `eco/reset_handshake.patch` | as release 1.1, synthesized afresh | as release 2.0 |
-| database | `build/eco/final.odb` | `build/upright/final.odb` | `build/upright_2_1/final.odb` |
-| built by | `make eco-final`, a gate ECO on release 1.0 (`make final`) | `make upright-final upright-views` | `make upright-2.1-final upright-2.1-views` |
-| sign-off | `make signoff`, `signoff/ucix.toml` | `make signoff-upright`, `signoff/ucix_upright.toml` | `make signoff-upright-2.1`, `signoff/ucix_upright_2_1.toml` |
-| verdict | OPEN, DRC M4.W.5 (run 10) | **PASS** (run 12) | **PASS** (run 17) |
+| | release 1.1 | release 2.0 | release 2.1 | release 2.2 |
+|---|---|---|---|---|
+| outline | 513.0 x 128.25 um, 4:1 | 379.0 x 173.61 um, 2.18:1 | as release 2.0 | as release 2.0 |
+| SRAMs | on their side, with drawn access stubs | upright, reached by the router | as release 2.0 | as release 2.0 |
+| RTL | `rtl/` with `eco/reset_handshake.patch` | as release 1.1, synthesized afresh | as release 2.0 | as release 2.0 |
+| spare cells | none | none | none | 130 groups, 1,730 cells |
+| database | `build/eco/final.odb` | `build/upright/final.odb` | `build/upright_2_1/final.odb` | `build/upright_2_2/final.odb` |
+| built by | `make eco-final`, a gate ECO on release 1.0 (`make final`) | `make upright-final upright-views` | `make upright-2.1-final upright-2.1-views` | `make upright-2.2-final upright-2.2-views` |
+| sign-off | `make signoff`, `signoff/ucix.toml` | `make signoff-upright`, `signoff/ucix_upright.toml` | `make signoff-upright-2.1`, `signoff/ucix_upright_2_1.toml` | `make signoff-upright-2.2`, `signoff/ucix_upright_2_2.toml` |
+| verdict | OPEN, DRC M4.W.5 (run 10) | **PASS** (run 12) | **PASS** (run 17) | **PASS** (run 19) |
 
 Release 1.0 is release 1.1 without the ECO (run 8, OPEN with the same DRC
 item). The integration notes (`doc/integration.rst`) give each release's
@@ -41,32 +44,34 @@ outlines and release 2.1's clock tree and hold margins.
 
 Release 1.1's figures come from run 10 (`make signoff-record` in a fresh
 clone of `a1712b2`), release 2.0's from run 12 (`make signoff-upright-record`
-in a fresh clone of `45a63f3`) and release 2.1's from run 17 (`make
-signoff-upright-2.1-record` in a fresh clone of `1f8ebe3`, `runs/run17.rst`).
+in a fresh clone of `45a63f3`), release 2.1's from run 17 (`make
+signoff-upright-2.1-record` in a fresh clone of `1f8ebe3`, `runs/run17.rst`)
+and release 2.2's from run 19 (`make signoff-upright-2.2-record` in a fresh
+clone of `fc3bff8`, `runs/run19.rst`).
 Release 2.0's audit figures come from run 14, which rebuilt the same
 database. Slack is sign-off's, on extracted parasitics with 5% derates and
 27 ps of setup uncertainty. The SRAM has only a typical timing view, and its
 power is its Liberty figure plus the specification's 4 mW, so slack, power
 and IR drop through it are estimates.
 
-| target | specification | release 1.1, run 10 | release 2.0, run 12 | release 2.1, run 17 |
-|---|---|---|---|---|
-| outline | four times as wide as tall | 513.0 x 128.25 um, 4:1 | **missed**: 379.0 x 173.61 um, 2.18:1 | **missed**, as release 2.0 |
-| die area | at most 65,800 um2 | 65,792 um2 | 65,798 um2 | 65,798 um2 |
-| latency, 3,240 points | at most 16,000 cycles | 13,116 | 13,116 | 13,116 (same RTL) |
-| symbol interval at the minimum spacing | at most 20,089 cycles | 13,116 | 13,116 | 13,116 (same RTL) |
-| setup at SS, `func` and `shift` | 889 ps, met | +6.4 ps, +636.6 ps | +20.2 ps, +748.2 ps | +27.3 ps, +748.1 ps |
-| hold at FF, `func` and `shift` | met | +0.5 ps, +0.9 ps | +9.6 ps, +11.4 ps | +12.9 ps, +11.5 ps |
-| placed cells | about 110,000 (measured plan) | 117,571 | 121,346 | 107,619 |
-| SLVT share | at most 32% | 22.9% | 18.6% | 21.7% |
-| scan | eight chains | eight chains, the 24 ECO flops off them | eight chains, 9,254 scan flops | eight chains in clock-leaf order, 9,254 scan flops |
-| routing | no violation | no violation | no violation | no violation |
-| DRC | clean | **open**: M4.W.5, 26 markers | clean | clean |
-| LVS, equivalence, RTL against netlist, gate simulation | pass | pass | pass | pass |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.9%, 99.6%; 27 of 30, 16 of 20 | the same | the same |
-| slew, clock-pin slew at TT | 320 ps, 60 ps | 299.0 ps, 43.3 ps | 238.4 ps, 41.3 ps | 244.3 ps at SS, 38.6 ps |
-| static IR drop | within 3% a rail | VDD 1.83%, VSS 1.35% | VDD 1.21%, VSS 1.45% | VDD 1.24%, VSS 1.51% |
-| power, `func` workload at TT | none stated | 75.0 mW | 72.6 mW | 72.7 mW |
+| target | specification | release 1.1, run 10 | release 2.0, run 12 | release 2.1, run 17 | release 2.2, run 19 |
+|---|---|---|---|---|---|
+| outline | four times as wide as tall | 513.0 x 128.25 um, 4:1 | **missed**: 379.0 x 173.61 um, 2.18:1 | **missed**, as release 2.0 | **missed**, as release 2.0 |
+| die area | at most 65,800 um2 | 65,792 um2 | 65,798 um2 | 65,798 um2 | 65,798 um2 |
+| latency, 3,240 points | at most 16,000 cycles | 13,116 | 13,116 | 13,116 (same RTL) | 13,116 (same RTL) |
+| symbol interval at the minimum spacing | at most 20,089 cycles | 13,116 | 13,116 | 13,116 (same RTL) | 13,116 (same RTL) |
+| setup at SS, `func` and `shift` | 889 ps, met | +6.4 ps, +636.6 ps | +20.2 ps, +748.2 ps | +27.3 ps, +748.1 ps | +29.8 ps, +747.8 ps |
+| hold at FF, `func` and `shift` | met | +0.5 ps, +0.9 ps | +9.6 ps, +11.4 ps | +12.9 ps, +11.5 ps | +13.7 ps, +11.2 ps |
+| placed cells | about 110,000 (measured plan) | 117,571 | 121,346 | 107,619 | 109,347, of them 1,730 spares |
+| SLVT share | at most 32% | 22.9% | 18.6% | 21.7% | 21.4% |
+| scan | eight chains | eight chains, the 24 ECO flops off them | eight chains, 9,254 scan flops | eight chains in clock-leaf order, 9,254 scan flops | as release 2.1, spare flops off the chains |
+| routing | no violation | no violation | no violation | no violation | no violation |
+| DRC | clean | **open**: M4.W.5, 26 markers | clean | clean | clean |
+| LVS, equivalence, RTL against netlist, gate simulation | pass | pass | pass | pass | pass |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.9%, 99.6%; 27 of 30, 16 of 20 | the same | the same | the same |
+| slew, clock-pin slew at TT | 320 ps, 60 ps | 299.0 ps, 43.3 ps | 238.4 ps, 41.3 ps | 244.3 ps at SS, 38.6 ps | 245.0 ps at SS, 38.5 ps |
+| static IR drop | within 3% a rail | VDD 1.83%, VSS 1.35% | VDD 1.21%, VSS 1.45% | VDD 1.24%, VSS 1.51% | VDD 1.24%, VSS 1.49% |
+| power, `func` workload at TT | none stated | 75.0 mW | 72.6 mW | 72.7 mW | 72.7 mW |
 
 Release 2.1's own targets, measured with `make audit` on sign-off's
 parasitics and power (`runs/run14.rst` for release 2.0, `runs/run17.rst` for
@@ -83,9 +88,31 @@ release 2.1):
 | clock network power | at most 5.5 mW | 6.2 mW | **missed**: 7.8 mW |
 | logic power, hold cells included | at most 18.5 mW | 19.5 mW | 17.9 mW |
 
+Release 2.2's own targets, from run 19's sign-off, `make spare-report` and
+`make spare-access` (`runs/run19.rst`):
+
+| target | release 2.2 goal | release 2.2, run 19 |
+|---|---|---|
+| setup at SS, `func` | at least +15 ps | +29.8 ps |
+| hold at FF, `func` and `shift` | at least +5 ps | +13.7 ps, +11.2 ps |
+| placed cells, spares apart | at most 115,000 | 107,617 |
+| SLVT share | at most 32% | 21.4% |
+| power at TT | at most 72.8 mW | 72.73 mW |
+| spare groups, cells | about 133 and 1,800 | 130 and 1,730 |
+| farthest register from a spare group | at most 25 um | 19.7 um |
+| spare pins with router access on the routed base | all | 5,280 of 5,280 |
+| spare leakage at TT and at SS 100 C | a few microwatts | 0.18 uW and 2.08 uW |
+
 ## Status
 
-Releases 2.0 and 2.1 are signed off. Run 17's `make
+Releases 2.0, 2.1 and 2.2 are signed off. Run 19's `make
+signoff-upright-2.2-record` in a fresh clone with an empty `build/` built
+release 2.2 and gave SIGNOFF PASS, its own checks passed (the floorplan
+check now also holds every spare at its place, tied and off the clock trees
+and chains), and `signoff run signoff/ucix_upright_2_2.toml --release` after
+it gave SIGNOFF PASS. Its final database is byte-identical to run 18's first
+build. At that commit the stage inputs of releases 1.0 to 2.1 are those of
+`ddd0bab`, and make left run 17's release 2.1 database as it was. Run 17's `make
 signoff-upright-2.1-record` in a fresh clone with an empty `build/` built
 release 2.1 and gave SIGNOFF PASS with every check passed or not applicable,
 and the own checks passed (scan shift through all eight chains, four-state
@@ -114,7 +141,15 @@ internal power. SRAM input hold is met by repair's delay cells on the path,
 not by cells placed at the pin edge, and no flavour swap for leakage was
 added, since the cells leak 0.28 mW at TT.
 
-- Releases 2.0 and 2.1 miss the specification's 4:1 outline, so they do not
+Release 2.2's spare flops are added at the end of the tree stage, not in
+the spare stage, because release 2.1's scan order takes every `SDFH` flop
+into the chains. The spare report shows channel groups whose nearest gated
+`clk` leaf is up to 80.6 um away, and the router access check judges each
+spare with its abutting cells only, not with the wires around it. No
+metal-only change has been made, so its rules (manifest hash, `frozen` with
+`base_layers`, further DRC draws) have not run.
+
+- Releases 2.0 to 2.2 miss the specification's 4:1 outline, so they do not
   fit the slot between the combiner and the decoders that the outline was
   drawn for.
 - Seven mutants survive sign-off's top-level bench, by the arguments in
@@ -128,9 +163,10 @@ added, since the cells leak 0.28 mW at TT.
   would not be seen.
 - The KLayout deck runs on a sample of windows in each sign-off run (137 of
   684), so a marker in a window that no draw took would not be seen.
-- CI does not build releases 2.0 and 2.1, which would take it past 20
-  minutes. `bash .ci/run` passed on commit `99981d5` from a fresh clone with
-  an empty HOME; later commits change documents only.
+- CI does not build releases 2.0 to 2.2, which would take it past 20
+  minutes. `bash .ci/run` passed on commit `e679746` from a fresh clone with
+  an empty HOME; the commits after it change documents and the
+  `own-checks-bad` target, which CI does not run.
 
 ## Commands
 
@@ -138,10 +174,12 @@ added, since the cells leak 0.28 mW at TT.
 |---|---|
 | `bash .ci/run` | the CI test, `make ci`: vectors, the ring, front-end and SRAM unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement of release 1.0 with `signoff run --early` and the floorplan check |
 | `make signoff-upright-2.1` | release 2.1 from an empty `build/`: release 2.0's stages to placement in `build/upright`, then the clock tree, routing, ECO, final and view stages in `build/upright_2_1`, the own checks and `signoff run signoff/ucix_upright_2_1.toml`, in about 2 hours; `-record` also writes its rows of `runs/signoff.csv` |
+| `make signoff-upright-2.2` | release 2.2 the same way, with the spare stage on release 2.0's placed database and the rest in `build/upright_2_2` |
 | `make signoff-upright`, `make signoff`, `make signoff-1.0` | the same for releases 2.0, 1.1 and 1.0 |
-| `make upright-STAGE`, `make upright-2.1-STAGE` | one stage of release 2.0 or 2.1 (`upright-2.1-cts`, `upright-2.1-route`, ...) |
+| `make spare-report`, `make spare-access`, `make spare-picture` | spare cells by type and region, register reach, clock-leaf distances and leakage; router access of every spare pin; the layout picture with the groups marked |
+| `make upright-STAGE`, `make upright-2.1-STAGE`, `make upright-2.2-STAGE` | one stage of release 2.0, 2.1 or 2.2 (`upright-2.1-cts`, `upright-2.2-spares`, ...) |
 | `make audit BUILD=... SIGNOFF_RUN=build/signoff/NAME` | hold cells by endpoint class, skew by cause, insertion by tree level, power by group and leakage by flavour, on a sign-off run's parasitics and power |
-| `make handoff FINAL_BUILD=build/upright_2_1 HANDOFF=build/handoff_2_1 HANDOFF_RUN=17` | the hand-off folder: GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of each mode, clock report, manifest |
+| `make handoff FINAL_BUILD=build/upright_2_2 HANDOFF=build/handoff_2_2 HANDOFF_RUN=19` | the hand-off folder: GDS, LEF, netlists, SPEF, Liberty at SS and FF, SDC of each mode, clock report, manifest |
 | `make own-checks`, `make own-checks-bad` | scan shift and four-state simulations, floorplan, SLVT share and clone report on the final database, and each of them on a damaged input |
 | `make -f Makefile -f scripts/stage_inputs.mk stage-inputs` | what each stage's hash covers, to compare a release's stages between commits |
 | `make picture`, `make clock-report`, `make pin-map` | the layout picture, insertion delay and skew of each clock, the pin table |
@@ -164,7 +202,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `tests/cases/` | scenarios (`*.json`) and the vectors generated from them |
 | `tests/netlist/`, `tests/own_checks/` | netlist benches of the own checks, and their bad-input runs |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `block.sdc` shared, `flow.sdc` for implementation |
-| `flow/` | one Tcl script a stage and the settings by release (`settings.mk`, `upright.mk`, `upright_2_1.mk`) |
+| `flow/` | one Tcl script a stage and the settings by release (`settings.mk`, `upright.mk`, `upright_2_1.mk`, `upright_2_2.mk`) |
 | `eco/` | release 1.1's RTL patch and the gate edit that implements it |
 | `scripts/` | the own checks, audits, reports, the GDS stream and the pictures |
 | `signoff/` | sign-off configurations of every release, locked limits and the pending list |
