@@ -387,4 +387,5 @@ signoff-upright-2.2: upright-2.2-final upright-2.2-views
 signoff-upright-2.2-record: SIGNOFF_ARGS = --record
 signoff-upright-2.2-record: signoff-upright-2.2
 
+include flow/metal.mk
 include flow/handoff.mk
