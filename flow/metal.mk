@@ -17,7 +17,10 @@ METAL_SCRIPTS = flow/metal_spares.tcl $(sort $(wildcard eco/metal_$(METAL_CHANGE
 INPUTS_metal_edit = $(METAL_BASE) flow/eco_func.tcl flow/eco_route.py flow/corners.tcl $(METAL_SCRIPTS)
 EXTRA_SETTINGS_metal_edit = ROUTE_THREADS ECO_ROUTE_MARGIN ECO_ROUTE_ROUNDS
 
-metal = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=2.2 BUILD=$(METAL_BUILD) \
+# The change's router and ECO stage run with 8 threads, beside other work.
+METAL_THREADS = 8
+
+metal = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=2.2 BUILD=$(METAL_BUILD) ROUTE_THREADS=$(METAL_THREADS) \
     ECO_REPAIR=0 ECO_VT_SWAP=0 SPARE_REFERENCE=$(UPRIGHT_2_2_BUILD)/spares.odb SPARE_USED=$(METAL_BUILD)/metal_spares.txt
 
 .PHONY: metal-base signoff-metal
