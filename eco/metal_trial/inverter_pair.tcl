@@ -6,7 +6,8 @@
 # with the flow's extraction, its data input had 559 ps of setup slack at SS and 42.6 ps of
 # hold slack at FF, and its net drives it alone.
 set block [ord::get_db_block]
-set register {u_back.u_dmap.u_even.fold_i_4[0]$_DFF_P_}
+# The database keeps the netlist's escaped brackets in the name.
+set register {u_back.u_dmap.u_even.fold_i_4\[0\]$_DFF_P_}
 set data [eco_net $register D]
 if {[$data getITermCount] != 2} { error "eco: [$data getName] has [$data getITermCount] pins, not a driver and the register" }
 set middle [eco_new_net metal_trial_data_n]
