@@ -53,3 +53,23 @@ $(METAL_BUILD)/route.odb: $(METAL_BUILD)/change/edit.inputs
 signoff-metal: metal-final metal-views
 	$(call run_signoff,signoff/ucix_metal_$(METAL_CHANGE).toml,$(METAL_BUILD),metal_$(METAL_CHANGE),FLOORPLAN=upright UPRIGHT_RELEASE=2.2 SPARE_REFERENCE=$(UPRIGHT_2_2_BUILD)/spares.odb SPARE_USED=$(METAL_BUILD)/metal_spares.txt)
 export SPARE_USED
+
+# DRC windows
+# Sign-off's deck runs on a sample of windows. Each further draw runs the deck alone with
+# another seed, and scripts/drc_windows.py lists the windows that the change's wires touch
+# and fails while a draw has taken none of them (doc/specification.rst, Metal-only changes).
+METAL_SEEDS =
+METAL_DRAWS = build/signoff/metal_$(METAL_CHANGE) $(foreach seed,$(METAL_SEEDS),build/signoff/metal_$(METAL_CHANGE)_drc_$(seed))
+
+.PHONY: metal-drc-seed metal-drc-windows metal-checks-bad
+metal-drc-seed:
+	signoff run signoff/ucix_metal_$(METAL_CHANGE).toml --only drc --seed $(SEED) --out build/signoff/metal_$(METAL_CHANGE)_drc_$(SEED)
+
+metal-drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --base $(UPRIGHT_2_2_BUILD)/final.gds --change $(METAL_BUILD)/final.gds \
+	    --top $(DESIGN_TOP) --draws $(METAL_DRAWS) 2>&1 | tee $(METAL_BUILD)/drc_windows.txt
+
+# the change's own checks, each on a bad input
+metal-checks-bad:
+	METAL_BUILD=$(METAL_BUILD) BASE_BUILD=$(UPRIGHT_2_2_BUILD) METAL_DRAW=build/signoff/metal_$(METAL_CHANGE) OPENROAD="$(OPENROAD)" \
+	    tests/own_checks/metal_bad.sh 2>&1 | tee $(METAL_BUILD)/metal_checks_bad.log

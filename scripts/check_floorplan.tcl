@@ -400,7 +400,9 @@ check {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1 
 # Each group ties every input low through its own tie cell and leaves its outputs open. The
 # reference is the spare stage's database, which holds every group's cells but its flop,
 # because the flop is added after the clock tree. Distances are Manhattan, between the
-# centres of bounding boxes.
+# centres of bounding boxes. A metal-only change lists the spare cells that it uses in
+# SPARE_USED: each of them keeps its place, has every input driven and drives a net, and
+# may sit on a clock net; every other spare stays tied and open.
 proc spare_group {name} {
     if {[regexp {^(spare_g[0-9]+)_} $name -> group]} { return $group }
     return ""
@@ -417,6 +419,21 @@ proc spare_fault {message} {
 if {$spares} {
     set spare_file $::env(SPARE_REFERENCE)
     check {[file isfile $spare_file]} "spare reference $spare_file present"
+}
+set used [dict create]
+if {$spares && [info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set used_file $::env(SPARE_USED)
+    check {[file isfile $used_file]} "list of used spare cells $used_file present"
+    if {[file isfile $used_file]} {
+        set in [open $used_file]
+        while {[gets $in line] >= 0} {
+            set name [string trim $line]
+            if {$name eq ""} continue
+            if {![regexp {^spare_g[0-9]+_} $name]} { error "check_floorplan: $used_file: $name is not a spare cell" }
+            dict set used $name 1
+        }
+        close $in
+    }
 }
 if {$spares && [file isfile $spare_file]} {
     set spare_db [odb::dbDatabase_create]
@@ -527,6 +544,8 @@ if {$spares && [file isfile $spare_file]} {
     set off_tie 0
     set bad_ties 0
     set outside 0
+    set used_inputs 0
+    set undriven 0
     foreach group $groups {
         set insts [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
         set ties [lmap inst $insts {expr {[string match TIELO* [[$inst getMaster] getName]] ? $inst : [continue]}}]
@@ -551,6 +570,17 @@ if {$spares && [file isfile $spare_file]} {
         foreach inst $insts {
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+                if {[dict exists $used [$inst getName]]} {
+                    incr used_inputs
+                    set net [$iterm getNet]
+                    set drivers [expr {$net eq "NULL" ? 0 : [llength [$net getBTerms]] +
+                        [llength [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]]}]
+                    if {$drivers != 1} {
+                        incr undriven
+                        spare_fault "used [$inst getName]/[[$iterm getMTerm] getName] has $drivers drivers"
+                    }
+                    continue
+                }
                 incr input_pins
                 if {$tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
                     incr off_tie
@@ -561,16 +591,26 @@ if {$spares && [file isfile $spare_file]} {
     }
     check {$input_pins > 0 && $off_tie + $bad_ties + $outside == 0} \
         "[expr {$input_pins - $off_tie}] of $input_pins spare input pins on their group's tie net, [expr {[llength $groups] - $bad_ties}] of [llength $groups] tie nets driven by their tie cell alone, $outside loads outside their group"
+    if {[dict size $used]} {
+        check {$undriven == 0} "[expr {$used_inputs - $undriven}] of $used_inputs input pins of the [dict size $used] used spare cells driven once"
+    }
 
     # outputs
     set spare_faults 0
     set outputs 0
     set connected 0
+    set idle [dict keys $used]
     dict for {group insts} $members {
         foreach inst $insts {
             if {[string match TIELO* [[$inst getMaster] getName]]} continue
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+                if {[dict exists $used [$inst getName]]} {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] + [[$iterm getNet] getBTermCount] > 1} {
+                        set idle [lsearch -all -inline -not -exact $idle [$inst getName]]
+                    }
+                    continue
+                }
                 incr outputs
                 if {[$iterm getNet] ne "NULL"} {
                     incr connected
@@ -580,6 +620,9 @@ if {$spares && [file isfile $spare_file]} {
         }
     }
     check {$outputs > 0 && $connected == 0} "[expr {$outputs - $connected}] of $outputs spare outputs open"
+    if {[dict size $used]} {
+        check {[llength $idle] == 0} "[expr {[dict size $used] - [llength $idle]}] of [dict size $used] used spare cells drive a load [join $idle { }]"
+    }
 
     # clocks
     # The clock nets are every net that clk or ring_clk reaches through cells other than
@@ -605,7 +648,7 @@ if {$spares && [file isfile $spare_file]} {
     set clocked_pins 0
     dict for {name net} $clock_nets {
         foreach iterm [$net getITerms] {
-            if {[spare_group [[$iterm getInst] getName]] ne ""} {
+            if {[spare_group [[$iterm getInst] getName]] ne "" && ![dict exists $used [[$iterm getInst] getName]]} {
                 incr clocked_pins
                 spare_fault "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clock net $name"
             }
@@ -614,7 +657,7 @@ if {$spares && [file isfile $spare_file]} {
     set clocked_flops 0
     foreach group $groups {
         set flop [$block findInst ${group}_flop]
-        if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL"} continue
+        if {$flop eq "NULL" || [$flop findITerm CLK] eq "NULL" || [dict exists $used ${group}_flop]} continue
         set root [clock_root [$flop findITerm CLK]]
         if {$root ne ""} {
             incr clocked_flops
