@@ -59,11 +59,13 @@ export SPARE_USED
 # another seed, and scripts/drc_windows.py lists the windows that the change's wires touch
 # and fails while a draw has taken none of them (doc/specification.rst, Metal-only changes).
 METAL_SEEDS =
+# cores of one further draw, so that several run side by side
+SEED_CORES = 3
 METAL_DRAWS = build/signoff/metal_$(METAL_CHANGE) $(foreach seed,$(METAL_SEEDS),build/signoff/metal_$(METAL_CHANGE)_drc_$(seed))
 
 .PHONY: metal-drc-seed metal-drc-windows metal-checks-bad
 metal-drc-seed:
-	signoff run signoff/ucix_metal_$(METAL_CHANGE).toml --only drc --seed $(SEED) --out build/signoff/metal_$(METAL_CHANGE)_drc_$(SEED)
+	signoff run signoff/ucix_metal_$(METAL_CHANGE).toml --only drc --seed $(SEED) -j $(SEED_CORES) --out build/signoff/metal_$(METAL_CHANGE)_drc_$(SEED)
 
 metal-drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --base $(UPRIGHT_2_2_BUILD)/final.gds --change $(METAL_BUILD)/final.gds \
