@@ -30,6 +30,14 @@ done
 # base: another hash than release 2.2's manifest gives
 expect_failure metal_base make --no-print-directory metal-base METAL_BASE_SHA256=$(printf '0%.0s' {1..64})
 
+# the edit's helper on bad uses, on a copy in memory of the base
+if env CHECK_DB=$base_build/final.odb BAD_BUILD=$build $OPENROAD tests/own_checks/metal_spare_bad.tcl > $build/spare_connect.log 2>&1; then
+    echo "spare_connect: refused every bad use, as it must ($(grep -c '^refused' $build/spare_connect.log) of 3)"
+else
+    echo "spare_connect: took a bad use (MISSED, $build/spare_connect.log)"
+    missed=1
+fi
+
 # floorplan check of the change without its list of used spares: their outputs drive nets
 expect_failure floorplan_unlisted env CHECK_DB=$metal/final.odb SPARE_REFERENCE=$base_build/spares.odb SPARE_USED= \
     $OPENROAD scripts/check_floorplan.tcl
