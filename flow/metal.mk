@@ -50,6 +50,10 @@ $(METAL_BUILD)/route.odb: $(METAL_BUILD)/change/edit.inputs
 	    --out $@ --report $(METAL_BUILD)/eco_route.rpt --margin $(ECO_ROUTE_MARGIN) --threads $(ROUTE_THREADS) \
 	    2>&1 | tee $(METAL_BUILD)/eco_route.log
 
+.PHONY: signoff-metal-record
+signoff-metal-record: SIGNOFF_ARGS = --record
+signoff-metal-record: signoff-metal
+
 signoff-metal: metal-final metal-views
 	$(call run_signoff,signoff/ucix_metal_$(METAL_CHANGE).toml,$(METAL_BUILD),metal_$(METAL_CHANGE),FLOORPLAN=upright UPRIGHT_RELEASE=2.2 SPARE_REFERENCE=$(UPRIGHT_2_2_BUILD)/spares.odb SPARE_USED=$(METAL_BUILD)/metal_spares.txt)
 export SPARE_USED
