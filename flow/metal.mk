@@ -20,8 +20,11 @@ EXTRA_SETTINGS_metal_edit = ROUTE_THREADS ECO_ROUTE_MARGIN ECO_ROUTE_ROUNDS
 # The change's router and ECO stage run with 8 threads, beside other work.
 METAL_THREADS = 8
 
-metal = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=2.2 BUILD=$(METAL_BUILD) ROUTE_THREADS=$(METAL_THREADS) \
-    ECO_REPAIR=0 ECO_VT_SWAP=0 SPARE_REFERENCE=$(UPRIGHT_2_2_BUILD)/spares.odb SPARE_USED=$(METAL_BUILD)/metal_spares.txt
+# Every make of the change's build, the own checks' too, takes the same settings, so that
+# the stage hashes stay as they are.
+METAL_SETTINGS = FLOORPLAN=upright UPRIGHT_RELEASE=2.2 ROUTE_THREADS=$(METAL_THREADS) ECO_REPAIR=0 ECO_VT_SWAP=0 \
+    SPARE_REFERENCE=$(UPRIGHT_2_2_BUILD)/spares.odb SPARE_USED=$(METAL_BUILD)/metal_spares.txt
+metal = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) $(METAL_SETTINGS)
 
 .PHONY: metal-base signoff-metal
 metal-base: upright-2.2-final
@@ -55,7 +58,7 @@ signoff-metal-record: SIGNOFF_ARGS = --record
 signoff-metal-record: signoff-metal
 
 signoff-metal: metal-final metal-views
-	$(call run_signoff,signoff/ucix_metal_$(METAL_CHANGE).toml,$(METAL_BUILD),metal_$(METAL_CHANGE),FLOORPLAN=upright UPRIGHT_RELEASE=2.2 SPARE_REFERENCE=$(UPRIGHT_2_2_BUILD)/spares.odb SPARE_USED=$(METAL_BUILD)/metal_spares.txt)
+	$(call run_signoff,signoff/ucix_metal_$(METAL_CHANGE).toml,$(METAL_BUILD),metal_$(METAL_CHANGE),$(METAL_SETTINGS))
 export SPARE_USED
 
 # DRC windows
