@@ -79,6 +79,15 @@ metal-drc-windows:
 	    --top $(DESIGN_TOP) --draws $(METAL_DRAWS) 2>&1 | tee $(METAL_BUILD)/drc_windows.txt
 
 # the change's own checks, each on a bad input
+# The floorplan check reads the release's settings, so its cases run in a make with the
+# change's settings; the base's case runs make itself and stays out of it.
+METAL_BAD = METAL_BUILD=$(METAL_BUILD) BASE_BUILD=$(UPRIGHT_2_2_BUILD) METAL_DRAW=build/signoff/metal_$(METAL_CHANGE) \
+    OPENROAD="$(OPENROAD)" tests/own_checks/metal_bad.sh
 metal-checks-bad:
-	METAL_BUILD=$(METAL_BUILD) BASE_BUILD=$(UPRIGHT_2_2_BUILD) METAL_DRAW=build/signoff/metal_$(METAL_CHANGE) OPENROAD="$(OPENROAD)" \
-	    tests/own_checks/metal_bad.sh 2>&1 | tee $(METAL_BUILD)/metal_checks_bad.log
+	@mkdir -p $(METAL_BUILD)
+	$(METAL_BAD) base spare drc 2>&1 | tee $(METAL_BUILD)/metal_checks_bad.log
+	$(metal) metal-bad-floorplan 2>&1 | tee -a $(METAL_BUILD)/metal_checks_bad.log
+
+.PHONY: metal-bad-floorplan
+metal-bad-floorplan:
+	$(METAL_BAD) floorplan

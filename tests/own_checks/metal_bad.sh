@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # The checks of a metal-only change, each run once on a bad input where it must fail:
 # the base hash, the floorplan check's spare lines with and without the list of used spares,
-# and the DRC window coverage. Run by make metal-checks-bad after make signoff-metal.
+# and the DRC window coverage. Run by make metal-checks-bad after make signoff-metal, which
+# runs the floorplan cases in a make with the change's settings and the others without.
+# Arguments: the parts to run (base, spare, floorplan, drc); all of them if none is given.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -11,6 +13,8 @@ draw=${METAL_DRAW:-build/signoff/metal_trial}
 build=$metal/checks/bad
 mkdir -p $build
 missed=0
+parts=${*:-base spare floorplan drc}
+part() { [[ " $parts " == *" $1 "* ]]; }
 
 expect_failure() {
     local name=$1
@@ -28,10 +32,12 @@ for input in $metal/final.odb $metal/final.gds $metal/metal_spares.txt $base_bui
 done
 
 # base: another hash than release 2.2's manifest gives
-expect_failure metal_base make --no-print-directory metal-base METAL_BASE_SHA256=$(printf '0%.0s' {1..64})
+part base && expect_failure metal_base make --no-print-directory metal-base METAL_BASE_SHA256=$(printf '0%.0s' {1..64})
 
 # the edit's helper on bad uses, on a copy in memory of the base
-if env CHECK_DB=$base_build/final.odb BAD_BUILD=$build $OPENROAD tests/own_checks/metal_spare_bad.tcl > $build/spare_connect.log 2>&1; then
+if ! part spare; then
+    :
+elif env CHECK_DB=$base_build/final.odb BAD_BUILD=$build $OPENROAD tests/own_checks/metal_spare_bad.tcl > $build/spare_connect.log 2>&1; then
     echo "spare_connect: refused every bad use, as it must ($(grep -c '^refused' $build/spare_connect.log) of 3)"
 else
     echo "spare_connect: took a bad use (MISSED, $build/spare_connect.log)"
@@ -39,6 +45,7 @@ else
 fi
 
 # floorplan check of the change without its list of used spares: their outputs drive nets
+if part floorplan; then
 expect_failure floorplan_unlisted env CHECK_DB=$metal/final.odb SPARE_REFERENCE=$base_build/spares.odb SPARE_USED= \
     $OPENROAD scripts/check_floorplan.tcl
 grep -q '^FAIL: .*spare outputs open' $build/floorplan_unlisted.log \
@@ -53,8 +60,10 @@ expect_failure floorplan_used_extra env CHECK_DB=$metal/final.odb SPARE_REFERENC
     SPARE_USED=$build/used_extra.txt $OPENROAD scripts/check_floorplan.tcl
 grep -q "^FAIL: .*used spare cells drive a load $idle" $build/floorplan_used_extra.log \
     || { echo "floorplan_used_extra: the used-cells line did not fail on $idle (MISSED)"; missed=1; }
+fi
 
 # DRC windows: the change's GDS with one more M3 rectangle in a window that the draw left out
+part drc || exit $missed
 $PYTHON_EXE scripts/drc_windows.py --base $metal/final.gds --change $metal/final.gds --top ucix --draws $draw \
     --list-drawn > $build/drawn.txt || { echo "could not list the windows of $draw"; exit 1; }
 $PYTHON_EXE - $metal/final.gds $build/extra_shape.gds $build/drawn.txt <<'EOF' > $build/extra_shape_write.log 2>&1 \
