@@ -194,7 +194,9 @@ release 2.2) was reviewed from the plan and release 2.1's records.
      - The change's DRC runs with further draws (``--seed``) until every
        window that its new wires touch has been drawn, and the seeds are
        listed.
-     - rule for the metal-only release, not yet run
+     - the metal-only trial of run 20: three further draws (seeds 1 to 3)
+       and ``make metal-drc-windows``, which drew all six windows that the
+       trial's wires touch and fails on a shape in a window that no draw took
    * - R22
      - ``base_layers`` is judged against a rebuilt base, so a drifted rebuild
        passes while the new wires no longer fit the released masks.
@@ -202,7 +204,8 @@ release 2.2) was reviewed from the plan and release 2.1's records.
      - The change first compares the rebuilt base's hash with release 2.2's
        hand-off manifest, which names the database by its path in the
        checkout, and stops if they differ.
-     - rule for the metal-only release, not yet run; the manifest of run 19
+     - the manifest of run 19, and ``make metal-base`` in the metal-only
+       trial of run 20, which compares the hash and fails on another one
    * - R23
      - At a 40 um channel pitch a port register halfway between groups lies
        beyond 20 um of a group, and the outer channels have no other group

@@ -298,6 +298,14 @@ typical-only model and are estimates.
      - 0
      - 0 in sign-off's routing check; 0 judged markers in sign-off's deck
      - 109,347 cells with 1,730 spares, 13,861 of cells
+   * - :doc:`run20`
+     - trial of a metal-only change on release 2.2 (two spare inverters wired in metal, no release); SIGNOFF PASS with ``--record``
+     - +29.8 at SS, sign-off
+     - 0
+     - +11.2 at FF, sign-off
+     - 0
+     - 0 in sign-off's routing check; 0 judged markers in the first draw and in seeds 1 to 3
+     - 109,347 cells, as release 2.2
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

@@ -33,6 +33,23 @@ ucix-1.0,setup_slack_ns,0.006411
 ucix-1.0,synth_cells,102468
 ucix-1.0,timed_endpoints,19534
 ucix-1.0,wire_length_um,610438
+ucix_metal-trial,bench_cycles,83991
+ucix_metal-trial,bench_equalizer_latency_cycles,12
+ucix_metal-trial,bench_latency_3240_cycles,13116
+ucix_metal-trial,bench_symbol_interval_cycles,13116
+ucix_metal-trial,cell_area_um2,13861.2
+ucix_metal-trial,core_area_um2,63424.8
+ucix_metal-trial,die_area_um2,65798.2
+ucix_metal-trial,excepted_endpoints,780
+ucix_metal-trial,exceptions,16
+ucix_metal-trial,hold_slack_ns,0.011236
+ucix_metal-trial,max_delays_ns,0.889
+ucix_metal-trial,period_ns,0.889
+ucix_metal-trial,power_mw,72.7338
+ucix_metal-trial,setup_slack_ns,0.029776
+ucix_metal-trial,synth_cells,102379
+ucix_metal-trial,timed_endpoints,19574
+ucix_metal-trial,wire_length_um,459578
 ucix_upright,bench_cycles,83991
 ucix_upright,bench_equalizer_latency_cycles,12
 ucix_upright,bench_latency_3240_cycles,13116

@@ -145,9 +145,16 @@ Release 2.2's spare flops are added at the end of the tree stage, not in
 the spare stage, because release 2.1's scan order takes every `SDFH` flop
 into the chains. The spare report shows channel groups whose nearest gated
 `clk` leaf is up to 80.6 um away, and the router access check judges each
-spare with its abutting cells only, not with the wires around it. No
-metal-only change has been made, so its rules (manifest hash, `frozen` with
-`base_layers`, further DRC draws) have not run.
+spare with its abutting cells only, not with the wires around it.
+
+The steps of a metal-only change (`flow/metal.mk`) ran once, as a trial
+that keeps the function, on release 2.2's database (`runs/run20.rst`): two
+spare inverters were wired in front of one register's data input in metal
+alone. The router reached both in the routed base, `frozen` with
+`base_layers` passed, and three further DRC draws took the windows that the
+first left out. Its sign-off gave SIGNOFF PASS with `--record`, and its own
+checks passed. No real change has been made, and no spare flop
+or channel delay cell has been used.
 
 - Releases 2.0 to 2.2 miss the specification's 4:1 outline, so they do not
   fit the slot between the combiner and the decoders that the outline was
@@ -176,6 +183,7 @@ metal-only change has been made, so its rules (manifest hash, `frozen` with
 | `make signoff-upright-2.1` | release 2.1 from an empty `build/`: release 2.0's stages to placement in `build/upright`, then the clock tree, routing, ECO, final and view stages in `build/upright_2_1`, the own checks and `signoff run signoff/ucix_upright_2_1.toml`, in about 2 hours; `-record` also writes its rows of `runs/signoff.csv` |
 | `make signoff-upright-2.2` | release 2.2 the same way, with the spare stage on release 2.0's placed database and the rest in `build/upright_2_2` |
 | `make signoff-upright`, `make signoff`, `make signoff-1.0` | the same for releases 2.0, 1.1 and 1.0 |
+| `make signoff-metal`, `make metal-drc-seed SEED=N`, `make metal-drc-windows METAL_SEEDS="N ..."`, `make metal-checks-bad` | a metal-only change on release 2.2 (`METAL_CHANGE=trial`, edits in `eco/metal_trial/`): the base's hash, the edit and its routing, sign-off with `signoff/ucix_metal_trial.toml` and the own checks, further DRC draws and the windows that they cover, and the change's checks on bad inputs |
 | `make spare-report`, `make spare-access`, `make spare-picture` | spare cells by type and region, register reach, clock-leaf distances and leakage; router access of every spare pin; the layout picture with the groups marked |
 | `make upright-STAGE`, `make upright-2.1-STAGE`, `make upright-2.2-STAGE` | one stage of release 2.0, 2.1 or 2.2 (`upright-2.1-cts`, `upright-2.2-spares`, ...) |
 | `make audit BUILD=... SIGNOFF_RUN=build/signoff/NAME` | hold cells by endpoint class, skew by cause, insertion by tree level, power by group and leakage by flavour, on a sign-off run's parasitics and power |
