@@ -216,7 +216,25 @@ window (21, 4) and seed 3 window (18, 4). Each further draw passed DRC with
 Bad inputs
 ==========
 
-BAD_TEXT
+``make metal-checks-bad`` (commit ``3d6696c``, 05:55 to 06:33) runs each check
+of the change once on a bad input; the floorplan cases run in a make with
+the change's settings, and the script fails if a case passes or if the
+case's own line is not among those that failed:
+
+.. code-block:: text
+
+   metal_base: failed on a bad input, as it must (metal: build/upright_2_2/final.odb is bbf1ddb7ab54a7f671067bf6a42701bbbf85e8cd5dfa971e53e33f81fed5fa7d, not release 2.2's 0000000000000000000000000000000...
+   spare_connect: refused every bad use, as it must (3 of 3)
+   drc_windows_missed: failed on a bad input, as it must (not drawn: window (6, 9) at 59.84 86.81 um, layers 30/0)
+   floorplan_unlisted: failed on a bad input, as it must (FAIL: 3548 of 3550 spare input pins on their group's tie net, 130 of 130 tie nets driven by their tie cell alone, 0 loads outside their group)
+   floorplan_used_extra: failed on a bad input, as it must (FAIL: 2 of 3 used spare cells drive a load spare_g027_nand2_0)
+
+The base case asks ``make metal-base`` for a hash of zeros. The floorplan
+check without ``SPARE_USED`` finds the two used inverters off their tie net
+and driving nets (its input and output lines fail), and with
+``spare_g027_nand2_0`` listed as well it finds a used cell that drives no
+load. The window case adds one M3 rectangle to the change's GDS in a window
+that the record run's draw left out.
 
 Not done
 ========

@@ -112,7 +112,10 @@ check now also holds every spare at its place, tied and off the clock trees
 and chains), and `signoff run signoff/ucix_upright_2_2.toml --release` after
 it gave SIGNOFF PASS. Its final database is byte-identical to run 18's first
 build. At that commit the stage inputs of releases 1.0 to 2.1 are those of
-`ddd0bab`, and make left run 17's release 2.1 database as it was. Run 17's `make
+`ddd0bab`. Run 21 rebuilt release 2.1 in a fresh clone of `85dc994` with an
+empty `build/`: its final database has the hash of run 17's hand-off
+manifest, and release 2.0's placed database the hash of run 19's start.
+REL1X_README Run 17's `make
 signoff-upright-2.1-record` in a fresh clone with an empty `build/` built
 release 2.1 and gave SIGNOFF PASS with every check passed or not applicable,
 and the own checks passed (scan shift through all eight chains, four-state
