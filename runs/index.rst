@@ -306,6 +306,14 @@ typical-only model and are estimates.
      - 0
      - 0 in sign-off's routing check; 0 judged markers in the first draw and in seeds 1 to 3
      - 109,347 cells, as release 2.2
+   * - :doc:`run21`
+     - releases 1.0, 1.1 and 2.1 rebuilt from clean checkouts; release 2.1's final database has run 17's hash, and releases 1.0 and 1.1 signed off again with every recorded figure as before
+     - +6.4 at SS (releases 1.0 and 1.1), sign-off
+     - 0
+     - +0.5 at FF (releases 1.0 and 1.1), sign-off
+     - 0
+     - 26 markers of M4.W.5 (releases 1.0 and 1.1), as in run 10
+     - as runs 10 and 17
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``

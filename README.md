@@ -115,7 +115,9 @@ build. At that commit the stage inputs of releases 1.0 to 2.1 are those of
 `ddd0bab`. Run 21 rebuilt release 2.1 in a fresh clone of `85dc994` with an
 empty `build/`: its final database has the hash of run 17's hand-off
 manifest, and release 2.0's placed database the hash of run 19's start.
-REL1X_README Run 17's `make
+In a second fresh clone, releases 1.0 and 1.1 were rebuilt and signed off
+again: every one of their 19 recorded figures is as before, and DRC M4.W.5
+is their only failing item, as in runs 8 and 10 (`runs/run21.rst`). Run 17's `make
 signoff-upright-2.1-record` in a fresh clone with an empty `build/` built
 release 2.1 and gave SIGNOFF PASS with every check passed or not applicable,
 and the own checks passed (scan shift through all eight chains, four-state
@@ -172,11 +174,13 @@ or channel delay cell has been used.
   release 1.0's by type, nets and box, so a new marker exactly on an old one
   would not be seen.
 - The KLayout deck runs on a sample of windows in each sign-off run (137 of
-  684), so a marker in a window that no draw took would not be seen.
+  684), so a marker in a window that no draw took would not be seen. A
+  metal-only change draws further until its own windows are all drawn
+  (`make metal-drc-windows`); the rest of the die stays sampled.
 - CI does not build releases 2.0 to 2.2, which would take it past 20
-  minutes. `bash .ci/run` passed on commit `e679746` from a fresh clone with
-  an empty HOME; the commits after it change documents and the
-  `own-checks-bad` target, which CI does not run.
+  minutes, nor the metal-only trial. `bash .ci/run` passed on commit
+  `CI_COMMIT` from a fresh clone with an empty HOME (CI_SECONDS s); the commits
+  after it change documents only.
 
 ## Commands
 
