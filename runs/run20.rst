@@ -1,6 +1,6 @@
-===============================================
+====================================================
 Trial of a metal-only change on release 2.2 (run 20)
-===============================================
+====================================================
 
 Run 20 runs the steps of a metal-only change (:doc:`../doc/specification`,
 Metal-only changes; ``flow/metal.mk``) once on release 2.2, with a change
@@ -12,8 +12,8 @@ wired in metal alone, with every check of the change in place: the base's
 hash, ``frozen`` with ``base_layers``, the floorplan check's spare lines and
 the DRC windows of the new wires.
 
-It ran in the clone of run 19 (``/work/clean7``, the record build of release
-2.2), moved to the commits named below, with the router and the ECO stage
+It ran in the clone of run 19, which holds the record build of release 2.2,
+moved to the commits named below, with the router and the ECO stage
 at 8 threads (``METAL_THREADS``) and every other stage at 4, on 2026-12-23.
 Sign-off ran with its default cores, each further DRC draw with 3.
 
@@ -128,7 +128,7 @@ own checks' make left out the router's thread count, so that it saw other
 stage settings and routed the change again at 12 threads while sign-off ran
 (03:38 to 03:52). That route was byte for byte the first one, so the ECO
 stage's database kept its hash and the final stage did not run again; the
-sign-off read the final database and GDS of 03:29 and 03:34 throughout.
+sign-off read the final database and GDS of 03:29 and 03:32 throughout.
 Commit ``72e9ebe`` gives the own checks the change's settings
 (``METAL_SETTINGS``). ``make signoff-metal-record`` then routed the change
 once more at 8 threads, again byte for byte (final database SHA-256

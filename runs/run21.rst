@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Releases 1.0 to 2.1 rebuilt after release 2.2 (run 21)
-=====================================================
+======================================================
 
 Release 2.2 added its own stage and settings and changed no stage input of
 releases 1.0 to 2.1 (``scripts/stage_inputs.mk``, run 19). Run 21 builds
