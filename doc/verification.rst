@@ -824,6 +824,16 @@ to another cell rather than another flavour for the swap list of
 ``flow/eco_vt.tcl`` (``tests/own_checks/eco_flavour_bad.tcl``). They came
 after run 5, and the output above does not include them.
 
+A metal-only change has checks of its own, which ``make metal-checks-bad``
+runs on bad inputs (``tests/own_checks/metal_bad.sh``; run 20 gives the
+output): ``make metal-base`` with another hash than release 2.2's manifest,
+``spare_connect`` of ``flow/metal_spares.tcl`` on a cell that is no spare,
+an input that is no longer tied and an output that drives already, the
+floorplan check of the trial change without its list of used spares and with
+an unused spare added to it, and ``scripts/drc_windows.py`` on the change's
+GDS with one more M3 rectangle in a window that no draw took. Each failed,
+on its own line.
+
 Unit benches
 ============
 
