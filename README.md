@@ -179,7 +179,7 @@ or channel delay cell has been used.
   (`make metal-drc-windows`); the rest of the die stays sampled.
 - CI does not build releases 2.0 to 2.2, which would take it past 20
   minutes, nor the metal-only trial. `bash .ci/run` passed on commit
-  `CI_COMMIT` from a fresh clone with an empty HOME (CI_SECONDS s); the commits
+  `3878c9c` from a fresh clone with an empty HOME (615 s); the commits
   after it change documents only.
 
 ## Commands
