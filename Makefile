@@ -7,6 +7,8 @@ include flow/settings.mk
 BUILD = build/flow
 RELEASE_1_0 = build/flow
 ECO_BUILD = build/eco
+UPRIGHT_2_3_BASE = build/upright_2_3_base
+UPRIGHT_2_3_BUILD = build/upright_2_3
 export FLOW_BUILD = $(BUILD)
 export DESIGN_TOP LANES RTL_FILES TECH_LEF CELL_LEFS SRAM_MASTER SRAM_LEF SRAM_LIB MAKE_TRACKS SET_RC
 export SLOW_LIBS FAST_LIBS THREADS CLOCK_PERIOD_PS FLOP_LIB MAP_VTS DONT_USE TIE_HIGH TIE_LOW BUFFER
@@ -164,8 +166,9 @@ clean-flow:
 # continuous integration
 # Generated tables and vectors must match their generators, the bench must pass with
 # coverage and mutants, and the placed design must meet the floorplan and scan targets.
-# The bench and the ring unit runs take release 1.1's RTL, the flow release 1.0's.
+# The bench and the ring unit runs take release 2.3's RTL, the flow release 1.0's.
 SIGNOFF = signoff run signoff/ucix.toml
+SIGNOFF_2_3 = signoff run signoff/ucix_upright_2_3.toml
 SIGNOFF_1_0 = signoff run signoff/ucix_1_0.toml
 .PHONY: ci vectors-check signoff-ci signoff-early ring-bench front-bench sram-bench ring-short-reset ring-both-short-reset
 ci: vectors-check ring-bench ring-short-reset ring-both-short-reset front-bench sram-bench signoff-ci ci-flow signoff-early
@@ -178,9 +181,10 @@ vectors-check:
 
 # The ring node and job table alone, with the crossing rules checked at three clock ratios,
 # and the short resets of the core alone and of both domains. RING_RTL=rtl runs them on
-# release 1.0's RTL, where both short-reset runs fail crossing rule 8.
-RING_RTL ?= $(ECO_BUILD)/rtl
-ring-bench ring-short-reset ring-both-short-reset: $(ECO_BUILD)/design.json
+# release 1.0's RTL, where both short-reset runs fail crossing rule 8, and
+# RING_RTL=build/eco/rtl on the RTL of releases 1.1 to 2.2, where the usual run fails rule 5.
+RING_RTL ?= $(UPRIGHT_2_3_BASE)/rtl
+ring-bench ring-short-reset ring-both-short-reset: $(UPRIGHT_2_3_BASE)/design.json $(ECO_BUILD)/design.json
 
 ring-bench:
 	RTL_DIR=$(RING_RTL) sh tb/unit/ring/run.sh build/ring/unit
@@ -198,8 +202,8 @@ front-bench:
 sram-bench:
 	sh tb/unit/sram/run.sh build/ring/sram
 
-signoff-ci: $(ECO_BUILD)/design.json
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+signoff-ci: $(UPRIGHT_2_3_BASE)/design.json
+	$(SIGNOFF_2_3) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 signoff-early: $(BUILD)/global_place.odb
 	$(SIGNOFF_1_0) --early $(BUILD)/global_place.odb --out build/signoff/early
@@ -386,6 +390,37 @@ signoff-upright-2.2: upright-2.2-final upright-2.2-views
 
 signoff-upright-2.2-record: SIGNOFF_ARGS = --record
 signoff-upright-2.2-record: signoff-upright-2.2
+
+# release 2.3
+# Release 2.2's flow on new RTL: the ring re-arm and power-on quiet patches in
+# eco/release_2_3 go onto release 1.1's RTL copy, and every stage runs afresh, up to
+# placement in build/upright_2_3_base and from the spare stage on in build/upright_2_3.
+RELEASE_2_3_PATCHES = $(sort $(wildcard eco/release_2_3/*.patch))
+upright_2_3_base = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_BASE=$(UPRIGHT_2_3_BASE) BUILD=$(UPRIGHT_2_3_BASE)
+upright_2_3 = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=2.3 UPRIGHT_BASE=$(UPRIGHT_2_3_BASE) \
+    BUILD=$(UPRIGHT_2_3_BUILD)
+
+$(UPRIGHT_2_3_BASE)/change/rtl.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_eco_rtl) $(RELEASE_2_3_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(UPRIGHT_2_3_BASE)/design.json: $(UPRIGHT_2_3_BASE)/change/rtl.inputs
+	$(patch_rtl)
+	for patch in $(RELEASE_2_3_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch; done
+
+.PHONY: upright-2.3-rtl signoff-upright-2.3 signoff-upright-2.3-record
+upright-2.3-rtl: $(UPRIGHT_2_3_BASE)/design.json
+
+upright-2.3-%: $(UPRIGHT_2_3_BASE)/design.json
+	$(upright_2_3_base) place
+	$(upright_2_3) $*
+
+signoff-upright-2.3: upright-2.3-final upright-2.3-views
+	$(call run_signoff,signoff/ucix_upright_2_3.toml,$(UPRIGHT_2_3_BUILD),upright_2_3,FLOORPLAN=upright UPRIGHT_RELEASE=2.3 UPRIGHT_BASE=$(UPRIGHT_2_3_BASE))
+
+signoff-upright-2.3-record: SIGNOFF_ARGS = --record
+signoff-upright-2.3-record: signoff-upright-2.3
 
 include flow/metal.mk
 include flow/handoff.mk

@@ -2,9 +2,11 @@
 # The upright-SRAM derivative builds release 1.1's RTL afresh in build/upright, in an outline
 # of the same area whose height holds the SRAMs upright (doc/specification.rst, Floorplan).
 UPRIGHT_BUILD = build/upright
+# build that holds a release's RTL copy and placed base, release 2.0's unless set
+UPRIGHT_BASE ?= $(UPRIGHT_BUILD)
 
 ifeq ($(FLOORPLAN),upright)
-RTL_FILES := $(patsubst rtl/%,$(UPRIGHT_BUILD)/rtl/%,$(RTL_FILES))
+RTL_FILES := $(patsubst rtl/%,$(UPRIGHT_BASE)/rtl/%,$(RTL_FILES))
 FLOORPLAN_SCRIPT = flow/floorplan_upright.tcl
 
 # floorplan

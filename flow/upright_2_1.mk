@@ -3,13 +3,13 @@
 # hold repair, routing and ECO in build/upright_2_1 (doc/specification.rst, Clock tree).
 UPRIGHT_2_1_BUILD = build/upright_2_1
 
-# Release 2.2 takes these settings too, with its own start (flow/upright_2_2.mk).
-ifneq ($(filter 2.1 2.2,$(UPRIGHT_RELEASE)),)
-CTS_START = $(UPRIGHT_BUILD)/place.odb
+# Releases 2.2 and 2.3 take these settings too, with their own start (flow/upright_2_2.mk).
+ifneq ($(filter 2.1 2.2 2.3,$(UPRIGHT_RELEASE)),)
+CTS_START = $(UPRIGHT_BASE)/place.odb
 SCRIPT_cts = flow/clock_tree.tcl
 INPUTS_cts = $(CTS_START) flow/clock_tree.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/scan_order.tcl \
     flow/hold_classes.tcl flow/sram_access.tcl flow/clone.tcl flow/corners.tcl $(FLOW_SDC)
-FLOORPLAN_REFERENCE = $(UPRIGHT_BUILD)/place.odb
+FLOORPLAN_REFERENCE = $(UPRIGHT_BASE)/place.odb
 
 # clock tree
 CTS_BUFFER = BUFx12f_ASAP7_75t_SL

@@ -4,8 +4,9 @@
 # then run on its result in build/upright_2_2 (doc/specification.rst, Spare cells).
 UPRIGHT_2_2_BUILD = build/upright_2_2
 
-ifeq ($(UPRIGHT_RELEASE),2.2)
-SPARE_START = $(UPRIGHT_BUILD)/place.odb
+# Release 2.3 is built the same way from its own placed base (Makefile, release 2.3).
+ifneq ($(filter 2.2 2.3,$(UPRIGHT_RELEASE)),)
+SPARE_START = $(UPRIGHT_BASE)/place.odb
 CTS_START = $(BUILD)/spares.odb
 # The tree stage adds each group's flop after the tree (flow/spare_cells.tcl).
 INPUTS_cts += flow/spare_cells.tcl
