@@ -134,12 +134,17 @@ Second review
      - Commits cross as ordinary writes to a core register. The core
        synchronizes ``ring_rst_n`` itself and takes no transfer while it sees
        that reset, so the request register that the ring reset clears is never
-       read as a write. The ring unit bench showed that a ring reset of one or
-       two ring cycles ends in the core before the node clears its request,
-       so the core now also waits until it has seen the request low (commit
-       ``900df45``).
+       read as a write. A ring reset of one or two ring cycles ends in the
+       core before the node clears its request, so in release 2.3 the core
+       takes writes again only 24 core cycles after its copy of the reset
+       ends, when the clear and any toggle from the node's run-on edges have
+       crossed. Releases 1.1 to 2.2 wait until they see the request low,
+       which a write on a run-on edge after an even number of writes
+       defeats.
      - bench ``ring_reset``; ring unit bench (``make ring-bench``), crossing
-       rule 5, which failed on the frozen RTL and passes since ``900df45``
+       rule 5 and the step with a commit on a run-on edge, which pass on
+       release 2.3's RTL and fail 4 of 8 trials on that of releases 1.1 to
+       2.2
    * - 4
      - The output does not say which carrier or symbol a beat belongs to, so
        a drop shifts the decoder's placement.

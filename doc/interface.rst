@@ -246,7 +246,8 @@ as stated below. A frame is three bytes in consecutive cycles with
 ``ring_in_valid`` high. Frames are separated by at least one idle cycle, and
 the byte count restarts after every idle cycle. A run of fewer than three
 bytes executes nothing, and bytes after the third of a run are forwarded
-unchanged.
+unchanged. Byte 0 of such a run is still converted, to a response for
+``hop`` 0 and to ``hop - 1`` otherwise.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -317,7 +318,8 @@ Registers
      - refused writes, modulo 256
 
 A job-table entry of carrier ``c`` and bank ``b`` occupies the 16 addresses
-from ``0x20*c + 0x10*b``. Reads of the job table return 0.
+from ``0x20*c + 0x10*b``. Reads of the job table and of every address not
+listed as readable return 0.
 
 .. list-table:: Job-table entry
    :header-rows: 1
@@ -337,7 +339,8 @@ from ``0x20*c + 0x10*b``. Reads of the job table return 0.
    * - 10, 11, 12
      - CSI part 2 size ``G_CSI2``, likewise
 
-Unused bits and offsets are ignored.
+Unused bits and offsets are ignored. A write to offsets 13 to 15 is answered
+by the bank rules and changes nothing.
 
 Bank pointers and commits
 -------------------------
@@ -396,7 +399,8 @@ Resets seen at the ports
        A write that is crossing waits and is applied in the first core cycle
        after the reset. If it is an entry write that names a bank that the
        reset made active, it is dropped there. A commit that waits is applied
-       after the reset. The ring node sees the status copies stop within ten
+       in the first core cycle after the reset, before the lookup of any
+       header sampled after it. The ring node sees the status copies stop within ten
        ring cycles of the reset. From then until the first copy after the
        reset it refuses entry writes, with 0x02 while a write waits and 0x01
        otherwise. The status acknowledge holds through the reset and no copy
@@ -408,15 +412,24 @@ Resets seen at the ports
        sampled in reset are lost, and so are the following bytes up to the
        next idle cycle, so no partial frame is forwarded. The refused-write
        count is cleared. The core takes no write from the ring node from
-       two core cycles after ``ring_rst_n`` falls to four core cycles after
-       it rises, and in any case until it has seen the node clear its
-       request, which the node does on the third ``ring_clk`` edge after the
-       pin falls. A write that reaches the core in that time is lost, although
-       the node can still have answered it with 0x00, because the node runs on
-       for two ring cycles after the pin falls. The job table, the bank
-       pointers and the core's traffic are not affected. The node re-reads
-       the bank pointers from the core during its reset, in time for a write
-       in the first cycle after the reset.
+       two core cycles after ``ring_rst_n`` falls to 28 core cycles after it
+       rises, which is 24 core cycles after the core's own copy of the reset
+       ends. A write that reaches the core in that time is lost, although
+       the node can still have answered it with 0x00, because the node runs
+       on for two ring cycles after the pin falls. The node clears its
+       request on the third ``ring_clk`` edge after the pin falls, and the
+       clear has crossed before the core takes writes again, so it is never
+       taken for a write. The job table, the bank pointers and the core's
+       traffic are not affected. The node re-reads the bank pointers from
+       the core during its reset, in time for a write in the first cycle
+       after the reset. If a write was still crossing as ``ring_rst_n``
+       fell, the node can refuse entry writes with 0x01 until its second
+       status copy that arrives from the third ``ring_clk`` edge after the
+       fall on, because a copy asked for before then can miss that write.
+       Copies arrive every three or four ring cycles, so that copy is there
+       by the eleventh ring edge after the fall, and an entry write whose
+       byte 2 is sampled eight ring cycles or more after the reset ends is
+       not refused for this reason.
    * - both
      - Both of the above. No write crossing at the time is applied. The
        status acknowledge is cleared, as at power-on. If that withdraws a
@@ -426,15 +439,31 @@ Resets seen at the ports
        then refuse entry writes with 0x01 for a few ring cycles after its
        reset ends, until the first copy arrives. After a longer reset the wait
        is over before the node leaves reset, and a write in the first cycle
-       after it is decided on a copy taken in the reset.
+       after it is decided on a copy taken in the reset. If a write was still
+       crossing as ``ring_rst_n`` fell, the node can refuse entry writes with
+       0x01 until its second status copy after both resets and the wait have
+       ended. The core resumes copies at most 25 core cycles, under five ring
+       cycles, after its reset ends, so with copies every three or four ring
+       cycles an entry write whose byte 2 is sampled 13 ring cycles or more
+       after the later of the two resets ends is not refused for this
+       reason.
 
 Each domain leaves reset on the fourth rising edge of its clock after its
 reset pin rises (two synchronizer stages and two further stages). A beat or
 ring byte sampled on the fifth rising edge, the first cycle after the reset
-ends, is accepted. Nothing sampled earlier is. At power-on both resets must be
-asserted together. ``rst_n`` must be low across at least one rising edge of
-``clk``. A shorter pulse that falls and rises between two edges gives a core
+ends, is accepted. Nothing sampled earlier is. ``rst_n`` must be low across at
+least one rising edge of ``clk``. A shorter pulse that falls and rises between two edges gives a core
 reset of only two cycles, which leaves flags of the demapper's output
 pipeline set, and the next symbol's first estimator sample is then missed
 (a bench trial, described in :doc:`verification`, Mutants). ``ring_rst_n``
 needs no length beyond the four edges of its domain.
+
+At power-on both resets must be asserted together, ``rst_n`` across at least
+24 rising edges of ``clk`` and ``ring_rst_n`` across at least six rising
+edges of ``ring_clk``. The status handshake between the domains has flops
+without reset, the 24 stages of ``status_quiet`` and the synchronizers, and
+the ring node's record of whether a copy covers its writes. They take
+defined values within that time. In silicon a shorter power-on reset at
+worst delays the first status copies, but a four-state simulation of the
+netlist then shows the handshake unknown, and from the first ring writes on
+the job table and ``m_axis`` too.

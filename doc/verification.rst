@@ -578,22 +578,23 @@ For the first fault the unit bench has one more step, a commit sent while
 another waits through a core reset, which must be refused with 0x02.
 Without it no two writes are ever close enough for rule 1 to act.
 
-Rule 5 failed on the frozen RTL (commit ``c11e50e``), ten times in each of
-the three runs, in the steps with a ring reset of one and of two ring
-cycles. The core's view of the ring reset ended on the fourth ``clk`` edge
-after ``ring_rst_n`` rose, while the node dropped its request only on the
-third ``ring_clk`` edge after the pin fell. When the core's view ended
-first, the core, its acknowledge cleared, took the old request for a new one
-and applied the last write again, and once more when the node's request
-fell. A repeated commit is not harmless: in a trial outside the repository (a
-commit of bank 1 for carrier 1, a core reset, then a ring reset of one ring
-cycle) register 0x80 read 0x08 where 0x00 was expected. Ring resets of three
-ring cycles or more, as in every top-level run, did not show it.
-
-The job table now takes the request after a ring reset only once it has
-seen the node drop it (``xfer_armed`` in ``rtl/ucix_job_table.sv``, commit
-``900df45``). With that change all three runs of the unit bench end with
-``BENCH PASS`` and report 0 failures of the crossing rules.
+Rule 5 is met because the job table takes writes again only 24 core cycles
+after its copy of the ring reset ends (:doc:`specification`, Resets). By
+then the node's clear of its request has crossed, and so has any toggle that
+the node made on the two ring edges on which it runs on after the pin falls.
+The core cannot tell the clear from a request that was 0 already, so a toggle
+on a run-on edge is lost whatever the request's level was before the reset.
+Two kinds of step drive the rule. Ring resets of one and two ring cycles
+without a write around them end in the core before the node clears its
+request. The step "commit on a run-on edge of a short ring reset, after an
+even or odd number of writes" makes eight trials: a commit of bank 1 for
+carrier 0 whose byte 2 is sampled on the first or second ring edge after a
+ring reset of 1 ns, after 0 to 3 accepted entry writes. The node answers the
+commit with 0x00, and register 0x80 must read 0x03 afterwards, showing the
+commit lost. The RTL of release 2.3 passes all three runs with 0 failures
+of the crossing rules. Releases 1.1 to 2.2 take the request again once
+they see it low, and fail 4 of the 8 trials in each run, those after an
+even number of writes (``runs/run22.rst``).
 
 Resets in the ring unit bench
 -----------------------------
@@ -684,7 +685,8 @@ is shifted through the 24-stage register ``status_quiet``. No snapshot is
 taken while a stage holds it, which is 25 table cycles (22.2 ns at 887 ps,
 more than four ring cycles of 5,011 ps), so the node has seen the cleared
 value before the next toggle. A shift register was chosen over a counter
-because it leaves no unknown state after power-on. A counter reloaded in
+because it holds no unknown value once a power-on reset of 24 core cycles
+has passed through it, which the interface asks for. A counter reloaded in
 every cycle of both resets was tried first and failed the top-level bench,
 because the first write after power-on was refused.
 
@@ -788,9 +790,15 @@ copy of its input (``tests/own_checks/bad_inputs.sh``), where it must fail.
      - One flop's ``SI`` tied to 0.
    * - ``scripts/four_state.py``
      - With every flop unknown, the clock-gate latches closed, ``scan_en``
-       and ``test_mode`` at 0 and ``scan_in`` unknown, ``m_axis_tvalid``,
-       ``m_axis_tlast``, ``m_axis_tkeep``, ``ring_out_valid`` and
-       ``scan_out`` are known from the end of their domain's reset on.
+       and ``test_mode`` at 0 and ``scan_in`` unknown, and the shortest
+       power-on reset that the interface allows (``rst_n`` low across 24
+       ``clk`` edges, ``ring_rst_n`` across six ``ring_clk`` edges),
+       ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tkeep``,
+       ``ring_out_valid`` and ``scan_out`` are known from the end of their
+       domain's reset on. From the first ring cycle after the reset, the
+       bench writes one job-table entry (12 points, 16-QAM), retrying
+       refused writes, commits it and sends three symbols. It fails unless
+       all 18 beats come out and the ring responses are known.
      - The ``scan_en`` input of one ``scan_out`` gate tied to 1.
    * - ``scripts/check_floorplan.tcl``
      - Outline, utilization (cells, taps and SRAMs over the core, from 52 to

@@ -14,7 +14,7 @@ SRAM_LIB = $(LIB_DIR)/$(SRAM_MASTER).lib
 MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 SET_RC = $(PLATFORM_DIR)/setRC.tcl
 
-# corners: SS 0.63 V 100 C for setup and mapping, FF 0.77 V 25 C for hold
+# corners: SS 0.63 V 100 C for setup and mapping, FF 0.77 V 0 C for hold
 corner_libs = $(foreach vt,LVT RVT SLVT,\
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

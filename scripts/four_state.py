@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 from pathlib import Path
 
 from scan_shift import ROOT, compile_bench, fail, read_netlist, require_icarus, run, simulation_netlist
@@ -36,6 +37,13 @@ def main():
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     text, instances = read_netlist(arguments.netlist)
+
+    # Yosys indents by two spaces where OpenROAD uses one, so the synthesized
+    # netlist is read again from a copy with OpenROAD's indentation.
+    if not instances:
+        indented = build / "netlist_source.v"
+        indented.write_text(re.sub(r"^  (?=\S)", " ", text, flags=re.M))
+        text, instances = read_netlist(indented)
 
     gates = latch_initialisation(instances, build / "clock_gate_latches.svh")
     if gates == 0:
