@@ -33,27 +33,31 @@ endif
 export SPARE_START SPARE_VT SPARE_PITCH SPARE_CHANNEL_GROUPS SPARE_HOLD_CELL SPARE_REFERENCE SPARE_REACH
 
 # spare cell report
-# The report reads the newest database of the build (SPARE_DB overrides it), so the clock
-# leaves are measured once the tree stage has run.
-SPARE_DB ?= $(lastword $(wildcard $(addprefix $(UPRIGHT_2_2_BUILD)/,spares.odb cts.odb final.odb)))
+# SPARE_RELEASE selects the release, 2.2 or 2.3. The report reads the newest database of
+# its build (SPARE_DB overrides it), so the clock leaves are measured once the tree stage
+# has run.
+SPARE_RELEASE ?= 2.2
+SPARE_BUILD = build/upright_$(subst .,_,$(SPARE_RELEASE))
+SPARE_BASE = $(if $(filter 2.3,$(SPARE_RELEASE)),$(UPRIGHT_2_3_BASE),$(UPRIGHT_BUILD))
+spare_make = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=$(SPARE_RELEASE) UPRIGHT_BASE=$(SPARE_BASE) \
+    BUILD=$(SPARE_BUILD)
+SPARE_DB ?= $(lastword $(wildcard $(addprefix $(SPARE_BUILD)/,spares.odb cts.odb final.odb)))
 # greatest distance in um from a register to the centre of its nearest spare group
 SPARE_REACH = 25
 
 .PHONY: spare-report spare-picture
 spare-report:
-	$(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=2.2 BUILD=$(UPRIGHT_2_2_BUILD) THREADS=2 \
-	    CHECK_DB=$(SPARE_DB) SPARE_REPORT=$(UPRIGHT_2_2_BUILD)/spare_report.txt SPARE_REACH=$(SPARE_REACH) \
-	    run-script SCRIPT=scripts/spare_report.tcl 2>&1 | tee $(UPRIGHT_2_2_BUILD)/spare_report.log
+	$(spare_make) THREADS=2 CHECK_DB=$(SPARE_DB) SPARE_REPORT=$(SPARE_BUILD)/spare_report.txt SPARE_REACH=$(SPARE_REACH) \
+	    run-script SCRIPT=scripts/spare_report.tcl 2>&1 | tee $(SPARE_BUILD)/spare_report.log
 
 # layout picture with the spare groups marked
-spare-picture: $(UPRIGHT_2_2_BUILD)/final.def spare-report
-	$(PYTHON_EXE) scripts/layout_picture.py $< $(UPRIGHT_2_2_BUILD)/spare_picture.png \
-	    --marks $(UPRIGHT_2_2_BUILD)/spare_report_marks.txt
+spare-picture: $(SPARE_BUILD)/final.def spare-report
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(SPARE_BUILD)/spare_picture.png \
+	    --marks $(SPARE_BUILD)/spare_report_marks.txt
 
 # router access of every spare pin on a routed database of the build
-SPARE_ACCESS_DB ?= $(UPRIGHT_2_2_BUILD)/final.odb
+SPARE_ACCESS_DB ?= $(SPARE_BUILD)/final.odb
 
 .PHONY: spare-access
 spare-access:
-	$(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_RELEASE=2.2 BUILD=$(UPRIGHT_2_2_BUILD) \
-	    CHECK_DB=$(SPARE_ACCESS_DB) run-script SCRIPT=scripts/spare_access.tcl 2>&1 | tee $(UPRIGHT_2_2_BUILD)/spare_access.log
+	$(spare_make) CHECK_DB=$(SPARE_ACCESS_DB) run-script SCRIPT=scripts/spare_access.tcl 2>&1 | tee $(SPARE_BUILD)/spare_access.log
