@@ -21,7 +21,10 @@ Release 2.0, the same design in a taller outline with upright SRAMs, is
 signed off, and `Release 2.0`_ gives its figures. Release 2.1, release 2.0
 with its own clock tree and hold repair, is signed off (run 17), and `Release 2.1`_
 gives its figures. Release 2.2, release 2.1 with spare cells in its base,
-is signed off (run 19), and `Release 2.2`_ gives its figures.
+is signed off (run 19), and `Release 2.2`_ gives its figures. Release 2.3,
+release 2.2's flow on RTL that no longer applies a ring write answered just
+after a ring reset falls, is signed off (run 23), is the release to
+integrate, and `Release 2.3`_ gives its figures.
 
 Views
 =====
@@ -434,7 +437,13 @@ domain. Each may be asserted at any time, alone or with the other, and is
 taken asynchronously into a two-flop synchronizer, so its clock must run
 during reset. A domain leaves reset on the fourth rising edge of its clock
 after its pin rises, and a beat or ring byte on the fifth edge is accepted.
-At power-on both must be asserted together.
+At power-on both must be asserted together, ``rst_n`` across at least 24
+rising edges of ``clk`` and ``ring_rst_n`` across at least six rising edges
+of ``ring_clk``. Four-state simulations of the chip must keep to this, because
+flops of the status handshake between the two domains have no reset and are
+defined only that long after the pins fall. With a shorter power-on reset a
+four-state simulation shows the job table and ``m_axis`` unknown once the
+ring is used, while silicon at worst takes its first status copies later.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +459,11 @@ At power-on both must be asserted together.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` is low, and bytes up to the next idle cycle are lost,
        so no partial frame is forwarded. The refused-write count is cleared.
-       A write that reaches the core during the reset is lost. The job table,
-       the bank pointers and the streams are not affected.
+       A write that reaches the core during the reset, or in the 28 core
+       cycles after ``ring_rst_n`` rises, is lost. The job table, the bank
+       pointers and the streams are not affected. In releases 1.1 to 2.2 a
+       write that the node answers on one of the two ring edges after the pin
+       falls can instead be applied, and applied twice (see `Release 2.3`_).
    * - both
      - Both of the above. No write crossing at the time is applied.
 
@@ -906,6 +918,66 @@ data input, routed in metal alone with 12 nets changed on M1 to M5. Sign-off
 gave SIGNOFF PASS with ``frozen`` holding ``base_layers``, M8 and M9 against
 release 2.2's final database, and the recorded figures were release 2.2's
 but 4 um of wire. Its database is not handed off.
+
+Release 2.3
+===========
+
+Release 2.3 is release 2.2's flow, from synthesis on, on RTL with one change
+in the job table: after a ring reset it takes writes from the ring node
+again only 24 core cycles after its copy of the reset ends (:doc:`interface`,
+Resets seen at the ports). In releases 1.1 to 2.2 a write that the ring node
+answers with 0x00 on one of the two ring edges after ``ring_rst_n`` falls
+can be applied, and applied twice, after an even number of earlier writes,
+although the interface says that it is lost. A controller of those releases
+must not write in the ring cycles around a ring reset. Release 2.3 keeps the
+outline, pins, port budgets, modes, supply grid, SRAM places and spare-group
+places of release 2.2, but its cells are placed, clocked and routed anew, so
+its netlist, scan order, timing views and layout replace release 2.2's. Its
+views come from ``make handoff FINAL_BUILD=build/upright_2_3
+HANDOFF=build/handoff_2_3 HANDOFF_RUN=23`` on run 23's final database, and
+its figures from run 23's sign-off, ``make spare-report SPARE_RELEASE=2.3``
+and ``make spare-access SPARE_RELEASE=2.3``.
+
+.. list-table:: Release 2.3 beside release 2.2
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (run 19)
+     - release 2.3 (run 23)
+   * - setup at SS, ``func`` and ``shift`` (ps)
+     - +29.8, +747.8
+     - +16.3, +754.6
+   * - hold at FF, ``func`` and ``shift`` (ps)
+     - +13.7, +11.2
+     - +10.1, +9.8
+   * - placed cells, spares included
+     - 109,347
+     - 109,033
+   * - SLVT share
+     - 21.4%
+     - 19.1%
+   * - power at TT on the workload, clock network
+     - 72.73 mW, 7.8 mW
+     - 72.90 mW, 8.14 mW
+   * - static IR drop, VDD and VSS
+     - 1.24%, 1.49%
+     - 1.15%, 1.63%
+   * - farthest register from its nearest spare group
+     - 19.7 um
+     - 20.7 um (``u_buffers.beside_data[90]``)
+   * - nearest gated ``clk`` leaf from a spare group, median and largest
+     - 2.2 um and 80.6 um
+     - 2.1 um and 76.4 um (group 127)
+   * - spare pins with a router access point
+     - 5,280 of 5,280
+     - 5,280 of 5,280
+   * - spare leakage at TT and at SS 100 C
+     - 0.18 uW and 2.08 uW
+     - 0.18 uW and 2.08 uW
+
+The spare groups, their masters and names are release 2.2's (`Release
+2.2`_). A chip that took its clock latency or test patterns from release
+2.2's views and netlist must take them from release 2.3's.
 
 Estimates
 =========

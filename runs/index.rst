@@ -314,13 +314,29 @@ typical-only model and are estimates.
      - 0
      - 26 markers of M4.W.5 (releases 1.0 and 1.1), as in run 10
      - as runs 10 and 17
+   * - :doc:`run22`
+     - ring re-arm and power-on reset of release 2.3, RTL only: ring unit bench fails 4 of 8 run-on trials on releases 1.1 to 2.2 and passes on release 2.3; four-state bench with traffic on synthesized netlists
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not placed
+   * - :doc:`run23`
+     - release 2.3 built and signed off, SIGNOFF PASS with ``--record``, own checks pass
+     - +16.3 at SS, sign-off
+     - 0
+     - +9.8 at FF, sign-off
+     - 0
+     - 0 in sign-off's routing check; 0 judged markers in sign-off's deck
+     - 109,033 cells with 1,730 spares, 13,837 of cells
 
 Run 4 is run 1's RTL again (commit ``46442f8``), restored after run 3, and
 gave the same figures to the last digit. :doc:`lanes` records why ``LANES``
 stays at 2 and the lane area attempt of runs 2 and 3. The pictures in
 ``runs/layout.png`` (release 1.1), ``runs/layout_upright.png`` (release
 2.0), ``runs/layout_upright_2_1.png`` (release 2.1) and
-``runs/layout_upright_2_2.png`` (release 2.2, spare groups marked with
-``--marks``) are drawn by ``scripts/layout_picture.py`` from the final DEF of the run
+``runs/layout_upright_2_2.png`` and ``runs/layout_upright_2_3.png``
+(releases 2.2 and 2.3, spare groups marked with ``--marks``) are drawn by ``scripts/layout_picture.py`` from the final DEF of the run
 that the README names.
 

@@ -101,3 +101,20 @@ ucix_upright-2.2,setup_slack_ns,0.029776
 ucix_upright-2.2,synth_cells,102379
 ucix_upright-2.2,timed_endpoints,19574
 ucix_upright-2.2,wire_length_um,459574
+ucix_upright-2.3,bench_cycles,83991
+ucix_upright-2.3,bench_equalizer_latency_cycles,12
+ucix_upright-2.3,bench_latency_3240_cycles,13116
+ucix_upright-2.3,bench_symbol_interval_cycles,13116
+ucix_upright-2.3,cell_area_um2,13836.9
+ucix_upright-2.3,core_area_um2,63424.8
+ucix_upright-2.3,die_area_um2,65798.2
+ucix_upright-2.3,excepted_endpoints,780
+ucix_upright-2.3,exceptions,16
+ucix_upright-2.3,hold_slack_ns,0.009833
+ucix_upright-2.3,max_delays_ns,0.889
+ucix_upright-2.3,period_ns,0.889
+ucix_upright-2.3,power_mw,72.9023
+ucix_upright-2.3,setup_slack_ns,0.016327
+ucix_upright-2.3,synth_cells,101968
+ucix_upright-2.3,timed_endpoints,19584
+ucix_upright-2.3,wire_length_um,463834
