@@ -108,6 +108,15 @@ The access check found 5,280 of 5,280 spare pins in 22 master and
 orientation pairs. ``runs/layout_upright_2_3.png`` is ``make spare-picture
 SPARE_RELEASE=2.3`` of this database.
 
+``signoff run signoff/ucix_upright_2_3.toml --release`` on the same
+database, from 19:12 to 20:19 UTC at commit ``8a2cce1`` with documents
+uncommitted, compared the recorded figures:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ucix_upright-2.3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 ``make handoff FINAL_BUILD=build/upright_2_3 HANDOFF=build/handoff_2_3
 HANDOFF_RUN=23`` wrote the hand-off folder from 19:12 to 19:24 UTC. Its
 manifest names ``build/upright_2_3/final.odb`` with the hash above and the

@@ -120,7 +120,9 @@ hand-off. Run 23 built release 2.3 with `make upright-2.3-final
 upright-2.3-views` and signed it off with `make signoff-upright-2.3-record`:
 SIGNOFF PASS, and its own checks passed, among them the four-state
 simulation of the final netlist with the interface's power-on reset of 24
-`clk` edges, ring writes and three symbols.
+`clk` edges, ring writes and three symbols. `signoff run
+signoff/ucix_upright_2_3.toml --release` after it, on the same database,
+gave SIGNOFF PASS (30 passed, record 19 of 19).
 Run 22 recorded the RTL side: the ring unit bench's new step, a commit
 answered on a run-on edge of a short ring reset, fails 4 of its 8 trials at
 each clock setting on the RTL of releases 1.1 to 2.2 and passes on release
@@ -220,7 +222,9 @@ or channel delay cell has been used.
   (`make metal-drc-windows`); the rest of the die stays sampled.
 - CI does not build releases 2.0 to 2.3, which would take it past 20
   minutes, nor the metal-only trial. It runs the ring unit benches and
-  sign-off's RTL checks on release 2.3's RTL.
+  sign-off's RTL checks on release 2.3's RTL. `bash .ci/run` passed on
+  commit `d97b8e0` from a fresh clone with an empty HOME (1,533 s, beside a
+  sign-off run); the commits after it change documents only.
 - Release 2.3 does not use release 1.1's gate edit (`eco/reset_handshake.tcl`)
   or the metal-only trial on release 2.2 (`eco/metal_trial/`,
   `flow/metal.mk`). They stay in the tree, outside CI, and run at this commit
