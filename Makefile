@@ -392,8 +392,8 @@ signoff-upright-2.2-record: SIGNOFF_ARGS = --record
 signoff-upright-2.2-record: signoff-upright-2.2
 
 # release 2.3
-# Release 2.2's flow on new RTL: the ring re-arm and power-on quiet patches in
-# eco/release_2_3 go onto release 1.1's RTL copy, and every stage runs afresh, up to
+# Release 2.2's flow on new RTL: the ring re-arm patch in eco/release_2_3
+# goes onto release 1.1's RTL copy, and every stage runs afresh, up to
 # placement in build/upright_2_3_base and from the spare stage on in build/upright_2_3.
 RELEASE_2_3_PATCHES = $(sort $(wildcard eco/release_2_3/*.patch))
 upright_2_3_base = $(MAKE) --no-print-directory FLOORPLAN=upright UPRIGHT_BASE=$(UPRIGHT_2_3_BASE) BUILD=$(UPRIGHT_2_3_BASE)

@@ -423,9 +423,11 @@ Resets seen at the ports
        traffic are not affected. The node re-reads the bank pointers from
        the core during its reset, in time for a write in the first cycle
        after the reset. If a write was still crossing as ``ring_rst_n``
-       fell, the node can refuse entry writes with 0x01 until its second
-       status copy that arrives from the third ``ring_clk`` edge after the
-       fall on, because a copy asked for before then can miss that write.
+       fell, or was answered on one of the ring edges on which the node runs
+       on after the fall, the node can refuse entry writes with 0x01 until
+       its second status copy that arrives from the third ``ring_clk`` edge
+       after the fall on, because a copy asked for before then can miss that
+       write.
        Copies arrive every three or four ring cycles, so that copy is there
        by the eleventh ring edge after the fall, and an entry write whose
        byte 2 is sampled eight ring cycles or more after the reset ends is
@@ -440,9 +442,10 @@ Resets seen at the ports
        reset ends, until the first copy arrives. After a longer reset the wait
        is over before the node leaves reset, and a write in the first cycle
        after it is decided on a copy taken in the reset. If a write was still
-       crossing as ``ring_rst_n`` fell, the node can refuse entry writes with
-       0x01 until its second status copy after both resets and the wait have
-       ended. The core resumes copies at most 25 core cycles, under five ring
+       crossing as ``ring_rst_n`` fell, or was answered on one of the ring
+       edges on which the node runs on after the fall, the node can refuse
+       entry writes with 0x01 until its second status copy after both resets
+       and the wait have ended. The core resumes copies at most 25 core cycles, under five ring
        cycles, after its reset ends, so with copies every three or four ring
        cycles an entry write whose byte 2 is sampled 13 ring cycles or more
        after the later of the two resets ends is not refused for this

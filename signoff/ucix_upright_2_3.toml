@@ -7,7 +7,7 @@ patience = 4
 start = "build/upright_2_3_base"
 build = "build/upright_2_3"
 
-# release 2.3: release 2.2's flow, from synthesis on, on the RTL with the ring re-arm and power-on quiet patches
+# release 2.3: release 2.2's flow, from synthesis on, on the RTL with the ring re-arm patch
 [files]
 synth = "$start/synth.v"
 odb = "$build/final.odb"
