@@ -170,8 +170,10 @@ clean-flow:
 SIGNOFF = signoff run signoff/ucix.toml
 SIGNOFF_2_3 = signoff run signoff/ucix_upright_2_3.toml
 SIGNOFF_1_0 = signoff run signoff/ucix_1_0.toml
-.PHONY: ci vectors-check signoff-ci signoff-early ring-bench front-bench sram-bench ring-short-reset ring-both-short-reset
-ci: vectors-check ring-bench ring-short-reset ring-both-short-reset front-bench sram-bench signoff-ci ci-flow signoff-early
+.PHONY: ci vectors-check signoff-ci signoff-early ring-bench front-bench sram-bench ring-short-reset ring-both-short-reset \
+    mutant-bench mutant-bench-bad
+ci: vectors-check ring-bench ring-short-reset ring-both-short-reset front-bench sram-bench mutant-bench mutant-bench-bad \
+    signoff-ci ci-flow signoff-early
 
 vectors-check:
 	python3 model/check_schedule.py
@@ -201,6 +203,15 @@ front-bench:
 
 sram-bench:
 	sh tb/unit/sram/run.sh build/ring/sram
+
+# Faults in tests/mutants/, each on a copy of the RTL: the top-level bench's run named
+# beside it must fail on it with an output beat that differs. mutant-bench-bad gives the
+# check three bad inputs, on each of which it must fail.
+mutant-bench:
+	bash tests/run_mutant.sh tests/mutants/bfly_inner_count.patch rounding
+
+mutant-bench-bad:
+	bash tests/mutants/bad_inputs.sh
 
 signoff-ci: $(UPRIGHT_2_3_BASE)/design.json
 	$(SIGNOFF_2_3) --only lock,design,bench,coverage,mutants --out build/signoff/ci

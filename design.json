@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=banks",
-      "+test=uci"
+      "+test=uci",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

@@ -111,7 +111,10 @@ puts one to three idle cycles before about 30% of the subcarriers, and
 ``gap_after_header`` puts that many idle cycles between the header and the
 first subcarrier.
 ``reserved`` set to ``random`` fills the reserved header bits. ``points`` is
-the subcarrier count of a symbol whose entry gives no valid size. Every
+the subcarrier count of a symbol whose entry gives no valid size.
+``impulse`` replaces the random subcarriers: ``{"first": [y_i, y_q], "gain":
+g}`` gives the first subcarrier the value ``y_i + j y_q`` and every other
+subcarrier 0, all with gain ``g``, and must have the exact length. Every
 random choice is drawn from ``seed``, so the vectors are reproducible.
 
 Timing of the stimulus

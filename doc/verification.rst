@@ -297,6 +297,16 @@ Runs
        enough to change with the error of the 48 derotated odd samples.
      - R8. The three UCI types. The top fields of the UCI
        sizes, and the count rule above 65,535 bits at 64-QAM.
+   * - ``rounding``
+     - A 60-point QPSK symbol and a 300-point 16-QAM symbol, each with one
+       nonzero subcarrier, the first (``impulse``), whose value puts the sum
+       of every radix-5 butterfly that carries it exactly on the rounding
+       boundary of ``rhu(B[t], 16)`` and carries a change of one unit there
+       to the LLRs. No UCI.
+     - The transform's exact sums before rounding (:doc:`specification`,
+       Transform), in radix 5. The fault of
+       ``tests/mutants/bfly_inner_count.patch`` (Mutants, Faults outside the
+       draw).
 
 Scenario values that follow ``L(N)``
 ------------------------------------
@@ -313,7 +323,9 @@ Mutants
 =======
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-a mutant is caught when one of the ten runs fails or hangs on it. Before the
+a mutant is caught when one of the runs fails or hangs on it. The draws
+described in this section ran on the bench's first ten runs, before
+``rounding`` was added (Faults outside the draw). Before the
 change to ``back_to_back`` described here, the bench caught 28 of 30 and 15 of
 20, and seven mutants survived that sign-off's proof could not decide. After
 it, sign-off reports 28 of 30 (three others proved equivalent) and 16 of 20,
@@ -326,8 +338,8 @@ A number can shift by one when a proof replaces a mutant drawn before it.
 Release 1.1's RTL changes the draw. Sign-off of runs 9 and 10 reports 27 of 30
 (two others proved equivalent) and 16 of 20, with seven survivors: the six below
 and mutant 2, which is new. Mutant 2 was rebuilt by hand after run 9, in a
-copy of release 1.1's RTL outside the repository: it passes all ten runs of
-the top-level bench, and it passed the ring unit bench and both short-reset
+copy of release 1.1's RTL outside the repository: it passed all ten runs
+that the top-level bench then had, and it passed the ring unit bench and both short-reset
 variants as they then were. The ring unit bench now checks the job table's
 clock gating in an idle stretch of the ring (``idle_gating`` in
 ``tb/unit/ring/ucix_ring_tb.sv``, from the specification's Clocks and modes:
@@ -357,9 +369,9 @@ signoff/ucix.toml --only mutants,coverage --out build/signoff/gating_mutants``)
 still gives 27 of 30 and 16 of 20, with mutant 2 among the seven survivors.
 
 Each mutant was also rebuilt by hand in a copy of the RTL outside the
-repository and run through all ten runs. The copy of mutant 95 fails
-``back_to_back`` and passes the other nine. The copies of the other six pass
-all ten, as does the unchanged RTL. The copy of mutant 92 changes both lanes,
+repository and run through the ten runs of that time. The copy of mutant 95
+failed ``back_to_back`` and passed the other nine. The copies of the other six
+passed all ten, as did the unchanged RTL. The copy of mutant 92 changes both lanes,
 not lane 0 alone.
 
 Mutant 95 (``rtl/ucix_buffers.sv``, line 95) drops ``held_out`` from the
@@ -462,6 +474,50 @@ three cycles of ``rst``, both passed. The interface therefore requires
 ``rst_n`` low across at least one rising edge of ``clk`` (:doc:`interface`,
 Resets seen at the ports). The bench always holds it so, and the shorter
 pulse is not tested.
+
+Faults outside the draw
+-----------------------
+
+A fault that sign-off's draw does not contain can pass every run. One such
+fault is in ``rtl/ucix_bfly.sv``, line 328, where the count of inverted
+terms completes their two's complement in the low bits of the base: with the
+inner term's count subtracted instead of added
+(``tests/mutants/bfly_inner_count.patch``), every radix-5 butterfly lowers
+``B[t]`` by 2 for ``t`` of 1 to 4, in I for ``t`` of 1 and 2 and in Q for 3
+and 4. ``b[t] = rhu(B[t], 16)`` then changes only when ``B[t] + 2**15`` is a
+multiple of ``2**16`` or one more, and a changed ``b[t]`` reaches an LLR only
+where the later passes and the LLR's own rounding carry it. On random
+subcarriers that is rare, and the ten runs before ``rounding`` all pass on
+this fault.
+
+The run ``rounding`` puts every radix-5 sum of its two symbols on that
+boundary. With one nonzero subcarrier, every butterfly that carries it has a
+single nonzero input ``a[0]``, so ``B[t] = 32768 a[0]``, and ``B[t] + 2**15``
+is a multiple of ``2**16`` when ``a[0]`` is odd. Every twiddle that such a
+butterfly meets has angle 0 and leaves these values as they are. The first
+subcarriers are 5908 - 5917j in a 60-point QPSK symbol and 7684 - 2075j in a
+300-point 16-QAM symbol, with gain 3000 and ``sigma2`` 3. In the model they
+make the input of every radix-5 pass odd in I and Q (4029 - 4035j; 5241 -
+1415j and 2621 - 707j), make the input of the radix-4 pass after it odd (2015
+- 2017j; 1311 - 353j), so that halving keeps a change of one unit, and put the
+transform outputs 16 above a multiple of 32 (1008 - 1008j; 656 - 176j), where
+the data LLR's rounding by five bits turns. Any error that lowers one of these
+radix-5 sums therefore lowers ``b[t]`` by one, and that unit reaches the LLRs
+at the ports. A copy of the model's transform pass with the fault's 2
+subtracted, run outside the repository, changed 48 of the 120 LLRs of the
+first symbol and 384 of the 1,200 of the second. An error that raises a sum
+by less than ``2**15`` leaves ``b[t]`` as it is, so the run does not catch
+faults of that sign, and it checks no radix-5 sum off the boundary.
+
+``make mutant-bench``, part of ``make ci``, applies the patch to a copy of
+the RTL in ``build/mutants/`` and passes only when ``rounding`` fails there
+with an output beat that differs from the model's. On the fault, ``rounding``
+fails from the second beat of its first symbol (``beat 1 of symbol 0
+differs``), and the other ten runs pass. A scenario with the 300-point symbol
+alone, run outside the repository, also failed from its second beat.
+``make mutant-bench-bad`` gives the check three bad inputs, on each of which
+it fails: the fault against ``sizes``, a patch that changes only a comment,
+and a patch that does not apply.
 
 Clock-domain crossings
 ======================

@@ -452,7 +452,19 @@ class Generator:
             count = n + int(self.rng.integers(1, 9))
         else:
             count = n
-        _, _, y_i, y_q, gain = channel.random_symbol(max(count, n), modulation, snr_db, self.rng)
+        if "impulse" in item:
+            # every subcarrier zero but the first, all with one gain
+            if length != "exact":
+                raise ScenarioError("an impulse symbol has the exact length")
+            impulse = item["impulse"]
+            y_i = np.zeros(n, dtype=np.int64)
+            y_q = np.zeros(n, dtype=np.int64)
+            y_i[0], y_q[0] = impulse["first"]
+            gain = np.full(n, impulse["gain"], dtype=np.int64)
+            if not all(-32768 <= int(v) <= 32767 for v in impulse["first"]) or not 0 <= impulse["gain"] <= 65535:
+                raise ScenarioError(f"impulse {impulse} does not fit the subcarrier fields")
+        else:
+            _, _, y_i, y_q, gain = channel.random_symbol(max(count, n), modulation, snr_db, self.rng)
 
         tlast_mode = item.get("tlast", "normal")
         if tlast_mode == "normal":

@@ -212,6 +212,18 @@ or channel delay cell has been used.
   cycle. The ring unit bench's idle gating check fails it, but sign-off's
   design check refuses a probe inside the design, and no check at the ports
   tells the mutant apart.
+- A fault outside sign-off's draw, the count of inverted terms in
+  `rtl/ucix_bfly.sv` (line 328) with the inner term's count subtracted, lowers
+  every radix-5 butterfly sum by 2 and passes the bench's first ten runs: on
+  random subcarriers such a change seldom crosses a rounding boundary that
+  reaches an LLR. The eleventh run, `rounding`, puts the radix-5 sums of two
+  impulse symbols on that boundary and fails on the fault (`make
+  mutant-bench`, in CI). It catches an error that lowers a sum on the
+  boundary, not one that raises a sum by less than half a unit of the
+  rounding, and it checks no radix-5 sum off the boundary
+  (`doc/verification.rst`, Faults outside the draw). Sign-off's draw on
+  release 2.3's RTL gives 28 of 30 and 16 of 20 with the eleven runs, as with
+  ten.
 - Release 1.1 keeps +0.5 ps of hold at FF, and its 24 `status_quiet` flops
   are off the scan chains. Its ECO route compares router markers with
   release 1.0's by type, nets and box, so a new marker exactly on an old one
@@ -236,7 +248,7 @@ or channel delay cell has been used.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test, `make ci`: vectors, the ring unit benches on release 2.3's RTL, the front-end and SRAM unit benches, `signoff run signoff/ucix_upright_2_3.toml --only lock,design,bench,coverage,mutants`, the flow through global placement of release 1.0 with `signoff run --early` and the floorplan check |
+| `bash .ci/run` | the CI test, `make ci`: vectors, the ring unit benches on release 2.3's RTL, the front-end and SRAM unit benches, the fault check and its bad inputs, `signoff run signoff/ucix_upright_2_3.toml --only lock,design,bench,coverage,mutants`, the flow through global placement of release 1.0 with `signoff run --early` and the floorplan check |
 | `make signoff-upright-2.3` | release 2.3 from an empty `build/`: the patched RTL, synthesis to placement in `build/upright_2_3_base`, then the spare, tree, route, ECO, final and view stages in `build/upright_2_3`, the own checks and `signoff run signoff/ucix_upright_2_3.toml`, in about 3 hours; `-record` also writes its rows of `runs/signoff.csv` |
 | `make ring-bench RING_RTL=build/eco/rtl` | the ring unit bench on the RTL of releases 1.1 to 2.2, where the run-on step fails |
 | `make signoff-upright-2.1` | release 2.1 from an empty `build/`: release 2.0's stages to placement in `build/upright`, then the clock tree, routing, ECO, final and view stages in `build/upright_2_1`, the own checks and `signoff run signoff/ucix_upright_2_1.toml`, in about 2 hours; `-record` also writes its rows of `runs/signoff.csv` |
@@ -251,6 +263,7 @@ or channel delay cell has been used.
 | `make -f Makefile -f scripts/stage_inputs.mk stage-inputs` | what each stage's hash covers, to compare a release's stages between commits |
 | `make picture`, `make clock-report`, `make pin-map` | the layout picture, insertion delay and skew of each clock, the pin table |
 | `tests/run_bench.sh [run ...]` | the testbench runs of `design.json` in Verilator |
+| `make mutant-bench`, `make mutant-bench-bad` | `tests/run_mutant.sh`: the fault of `tests/mutants/bfly_inner_count.patch` in a copy of the RTL, which the `rounding` run must fail on with an output beat that differs; and the check on three bad inputs |
 
 ## Tools
 
