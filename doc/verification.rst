@@ -519,6 +519,12 @@ alone, run outside the repository, also failed from its second beat.
 it fails: the fault against ``sizes``, a patch that changes only a comment,
 and a patch that does not apply.
 
+In run 24 (``runs/run24.rst``) ``rounding`` passed in sign-off's bench check
+on release 2.3's RTL and in gate simulation of its synthesized and final
+netlists, and the draw gave 28 of 30 and 16 of 20 with the eleven runs, as
+run 23 did with ten. Releases 1.0 to 2.2 were not signed off again with the
+eleventh run.
+
 Clock-domain crossings
 ======================
 

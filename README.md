@@ -123,6 +123,13 @@ simulation of the final netlist with the interface's power-on reset of 24
 `clk` edges, ring writes and three symbols. `signoff run
 signoff/ucix_upright_2_3.toml --release` after it, on the same database,
 gave SIGNOFF PASS (30 passed, record 19 of 19).
+Run 24 rebuilt release 2.3 at commit `905597d` in a new checkout with an
+empty `build/` and got a final database with run 23's hash. `make
+signoff-upright-2.3` on it gave SIGNOFF PASS with the bench's eleven runs,
+`rounding` among them on the RTL and in gate simulation of both netlists,
+every recorded figure as in run 23, and its own checks passed; `signoff run
+signoff/ucix_upright_2_3.toml --release` after it gave SIGNOFF PASS
+(`runs/run24.rst`).
 Run 22 recorded the RTL side: the ring unit bench's new step, a commit
 answered on a run-on edge of a short ring reset, fails 4 of its 8 trials at
 each clock setting on the RTL of releases 1.1 to 2.2 and passes on release
@@ -169,9 +176,9 @@ without reset: in the netlist of releases 2.0 to 2.2 the same RTL became
 `OA21(q, 0, NAND2(q, 1))`, which simulates as unknown while `q` is, and the
 check fails there from 501.8 ns (`runs/run22.rst`). A new synthesis can do
 the same, although silicon is not affected; a reset of `pass` would remove
-the dependence and was not made. Release 2.3 was built once, in the
-session's own checkout, and was not rebuilt in a second clone, and `make
-audit` was not run on it.
+the dependence and was not made. Release 2.3 was built twice, in runs 23
+and 24, each time in a checkout with an empty `build/`, to the same final
+database; `make audit` was not run on it.
 
 Release 1.1's DRC M4.W.5 is the one row in `signoff/pending`: the deck wants
 M4 at least 44 nm wide where the stub leaves a turned SRAM's pin, and the
@@ -222,8 +229,8 @@ or channel delay cell has been used.
   boundary, not one that raises a sum by less than half a unit of the
   rounding, and it checks no radix-5 sum off the boundary
   (`doc/verification.rst`, Faults outside the draw). Sign-off's draw on
-  release 2.3's RTL gives 28 of 30 and 16 of 20 with the eleven runs, as with
-  ten.
+  release 2.3's RTL gives 28 of 30 and 16 of 20 with the eleven runs (run
+  24), as with ten (run 23).
 - Release 1.1 keeps +0.5 ps of hold at FF, and its 24 `status_quiet` flops
   are off the scan chains. Its ECO route compares router markers with
   release 1.0's by type, nets and box, so a new marker exactly on an old one
@@ -234,9 +241,10 @@ or channel delay cell has been used.
   (`make metal-drc-windows`); the rest of the die stays sampled.
 - CI does not build releases 2.0 to 2.3, which would take it past 20
   minutes, nor the metal-only trial. It runs the ring unit benches and
-  sign-off's RTL checks on release 2.3's RTL. `bash .ci/run` passed on
-  commit `d97b8e0` from a fresh clone with an empty HOME (1,533 s, beside a
-  sign-off run); the commits after it change documents only.
+  sign-off's RTL checks on release 2.3's RTL, and the fault check of
+  `tests/mutants/`. `bash .ci/run` passed on commit `905597d` from a fresh
+  clone with an empty HOME (864 s, beside release 2.3's flow); the commits
+  after it change documents only.
 - Release 2.3 does not use release 1.1's gate edit (`eco/reset_handshake.tcl`)
   or the metal-only trial on release 2.2 (`eco/metal_trial/`,
   `flow/metal.mk`). They stay in the tree, outside CI, and run at this commit
